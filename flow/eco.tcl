@@ -938,7 +938,10 @@ if {$routed_start} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2 0.50
   set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4 0.10
   set_global_routing_layer_adjustment M5 0.10
+  set_global_routing_layer_adjustment M6 0.10
+  set_global_routing_layer_adjustment M7 0.10
   remove_fillers
   global_route -start_incremental
 } else {

@@ -17,7 +17,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* DHL*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
 
 # SIGN-OFF PARASITICS
 # signoff extracted the routed database for its own timing run. Its files

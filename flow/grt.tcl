@@ -16,13 +16,21 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* DHL*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # CAPACITY
-# M2 and M3 are kept for pin access in the dense rows. M5 loses a little
-# more to the macro grids' straps. M4 and M6 carry the macro pins, the edge
-# pin fields and the corridor buses and keep their whole capacity, since
-# any reserve there overflows at the macro pin edges.
+# Every layer is named here. A layer left out was derated by 0.25 (its
+# resource figures equalled those of a run with 0.25 set on every layer,
+# the value global placement uses): M4, M6 and M7 lost a quarter of their
+# tracks, and
+# over the south macro band, where M6 is the only horizontal signal layer,
+# the first route overflowed by 52,350 and 40 extra iterations (two hours)
+# did not clear it. With 0.10 on M4, M6 and M7 the same tree routed with no
+# overflow in under five minutes. M2 and M3 are kept for pin access in the
+# dense rows; M5 loses a little more to the macro grids' straps.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
 
 # GLOBAL ROUTE
 # Any overflow left stops the stage here.
