@@ -159,6 +159,16 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - not run
      - 98.263% of frozen cells unmoved
      - r17_eco_on_frozen_rtl.rst
+   * - global route capacity trials
+     - 96396ab (tree of r14)
+     - global route, no extra iterations unless stated
+     - not run
+     - not run
+     - not run
+     - 52,350 (adjustment left out) to 0 (0.10 on M4, M6, M7)
+     - not run
+     - 38,338 (57%)
+     - r18_global_route_capacity.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst, and
 the early IR look on the frozen placement in r16_early_ir_look.rst.
