@@ -6,7 +6,8 @@ set_thread_count 8
 
 # DETAILED ROUTE
 # Signals stay on M2 to M7, as in the global route.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc build/zpe/route/drc.rpt -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc build/zpe/route/drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "route: some nets are not routed"
 }
