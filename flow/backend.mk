@@ -39,11 +39,13 @@ $(BUILD)/grt/zpe.odb: $(BUILD)/grt/inputs.sha
 grt: $(BUILD)/grt/zpe.odb
 
 # ROUTING
+# The detailed router runs on 6 threads: on 8 its workers took the first
+# iteration to 39 GB, near the machine's 47.
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/zpe.odb FORCE
 	@scripts/stamp $@ $< flow/route.tcl $(BACKEND_COMMON)
 
 $(BUILD)/route/zpe.odb: $(BUILD)/route/inputs.sha
-	$(TIMED) $(OPENROAD) -threads 8 flow/route.tcl 2>&1 | tee $(@D)/log.txt
+	$(TIMED) $(OPENROAD) -threads 6 flow/route.tcl 2>&1 | tee $(@D)/log.txt
 
 route: $(BUILD)/route/zpe.odb
 
@@ -67,7 +69,7 @@ $(BUILD)/fix/inputs.sha: $(BUILD)/route/zpe.odb $(ROUTE_PARASITICS) FORCE
 	  flow/fix.tcl $(BACKEND_COMMON)
 
 $(BUILD)/fix/zpe.odb: $(BUILD)/fix/inputs.sha
-	$(TIMED) $(OPENROAD) -threads 8 flow/fix.tcl 2>&1 | tee $(@D)/log.txt
+	$(TIMED) $(OPENROAD) -threads 6 flow/fix.tcl 2>&1 | tee $(@D)/log.txt
 
 fix: $(BUILD)/fix/zpe.odb
 

@@ -2,7 +2,7 @@ set corners {slow fast}
 source flow/load.tcl
 read_db build/zpe/grt/zpe.odb
 read_guides build/zpe/grt/zpe.guide
-set_thread_count 8
+set_thread_count 6
 
 # DETAILED ROUTE
 # Signals stay on M2 to M7, as in the global route.
