@@ -39,13 +39,19 @@ $(BUILD)/grt/zpe.odb: $(BUILD)/grt/inputs.sha
 grt: $(BUILD)/grt/zpe.odb
 
 # ROUTING
-# The detailed router runs on 6 threads: on 8 its workers took the first
-# iteration to 39 GB, near the machine's 47.
+# The detailed router's first iteration took 39 GB on 8 threads and 47 GB
+# on 6 (its workers' memory grows with the share routed, not with the
+# threads), so the machine needs swap beyond its 48 GB. ROUTE_END_ITERATION
+# caps the router's iterations (0 runs the first alone); empty leaves the
+# router's own limit.
+ROUTE_END_ITERATION ?=
+export ROUTE_END_ITERATION
+
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/zpe.odb FORCE
-	@scripts/stamp $@ $< flow/route.tcl $(BACKEND_COMMON)
+	@scripts/stamp $@ --value "ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)" $< flow/route.tcl $(BACKEND_COMMON)
 
 $(BUILD)/route/zpe.odb: $(BUILD)/route/inputs.sha
-	$(TIMED) $(OPENROAD) -threads 6 flow/route.tcl 2>&1 | tee $(@D)/log.txt
+	$(TIMED) $(OPENROAD) -threads 8 flow/route.tcl 2>&1 | tee $(@D)/log.txt
 
 route: $(BUILD)/route/zpe.odb
 
@@ -69,7 +75,7 @@ $(BUILD)/fix/inputs.sha: $(BUILD)/route/zpe.odb $(ROUTE_PARASITICS) FORCE
 	  flow/fix.tcl $(BACKEND_COMMON)
 
 $(BUILD)/fix/zpe.odb: $(BUILD)/fix/inputs.sha
-	$(TIMED) $(OPENROAD) -threads 6 flow/fix.tcl 2>&1 | tee $(@D)/log.txt
+	$(TIMED) $(OPENROAD) -threads 8 flow/fix.tcl 2>&1 | tee $(@D)/log.txt
 
 fix: $(BUILD)/fix/zpe.odb
 

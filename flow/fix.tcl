@@ -8,7 +8,7 @@ source flow/constraints.tcl
 # cuts only its setup here.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 source flow/rc.tcl
-set_thread_count 6
+set_thread_count 8
 
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* DHL*}

@@ -2,12 +2,16 @@ set corners {slow fast}
 source flow/load.tcl
 read_db build/zpe/grt/zpe.odb
 read_guides build/zpe/grt/zpe.guide
-set_thread_count 6
+set_thread_count 8
 
 # DETAILED ROUTE
 # Signals stay on M2 to M7, as in the global route.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc build/zpe/route/drc.rpt -verbose 1
+set iterations {}
+if {$::env(ROUTE_END_ITERATION) ne ""} {
+  set iterations [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
+}
+detailed_route -output_drc build/zpe/route/drc.rpt -verbose 1 {*}$iterations
 if {![design_is_routed]} {
   error "route: some nets are not routed"
 }
