@@ -52,39 +52,244 @@ foreach cell [all_registers -clock clk -cells] {
   dict set core_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
 
+# CLOCK BRANCHES
+# A flop's branch is the net that its clock gate or clock port drives,
+# traced back through buffers and inverters. Flops of one branch share a
+# subtree once the tree is built, while flops on different branches can be
+# clocked hundreds of picoseconds apart, and a shift path between them
+# then needs hold buffers.
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+proc branch_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# The tree stage splits every gate under clk or a clk gate with more than
+# 96 sinks into copies over compact groups of its sinks, register gates
+# first. The same cut is made here on the placed sinks, so that each group
+# is a branch of its own. This repeats the tree stage's sink_groups and must
+# follow any change there. A sink that detailed placement moves across a
+# cut only adds a change of branch.
+set copy_size 96
+
+proc sink_groups {sinks count} {
+  if {$count <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set first [expr {$count / 2}]
+  set cut [expr {[llength $sorted] * $first / $count}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [sink_groups [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+set clock_root [[$block findBTerm clk] getNet]
+set fabric_root [[$block findBTerm hclk] getNet]
+set unit_gates {}
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq $fabric_root} continue
+  if {$clock_net eq $clock_root} {
+    lappend unit_gates $inst
+  } else {
+    lappend register_gates $inst
+  }
+}
+
+# Branch of each flop on a gate that will be copied; a copied register
+# gate counts as one sink at the middle of each of its groups.
+set copy_branches [dict create]
+set copy_places [dict create]
+foreach gate [concat $register_gates $unit_gates] {
+  set sinks {}
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[dict exists $copy_places $inst]} {
+      foreach place [dict get $copy_places $inst] {
+        lappend sinks [list {*}$place ""]
+      }
+      continue
+    }
+    lassign [$term getAvgXY] found x y
+    lappend sinks [list $x $y $inst]
+  }
+  set count [expr {([llength $sinks] + $copy_size - 1) / $copy_size}]
+  if {$count < 2} continue
+  set places {}
+  set index 0
+  foreach group [sink_groups $sinks $count] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink x y inst
+      incr sum_x $x
+      incr sum_y $y
+      if {$inst ne "" && [string match SDF* [[$inst getMaster] getName]]} {
+        dict set copy_branches [$inst getName] "[$gate getName] copy $index"
+      }
+    }
+    lappend places [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    incr index
+  }
+  dict set copy_places $gate $places
+}
+
+proc branch_of {inst} {
+  global copy_branches
+  if {[dict exists $copy_branches [$inst getName]]} {
+    return [dict get $copy_branches [$inst getName]]
+  }
+  return [[branch_net [[$inst findITerm CLK] getNet]] getName]
+}
+
 # CHAIN ORDER
-# The flops are cut by x into twelve strips of equal count, west to east,
-# like the scan pins on the south edge. Each chain runs north through the
-# west half of its strip and back south through the east half. A chain with
-# hclk flops takes them as one run in its middle, each change of clock
-# through a lockup latch, so that scan_in and scan_out always meet clk
-# flops, as the SDC times them.
+# The clock branches are taken west to east by their centre, like the scan
+# pins on the south edge, and cut into twelve chains of equal count, so that
+# a branch is split only where a cut falls in it. Each chain runs north
+# through the branches centred in the west half of its flops and back south
+# through those of the east half, and walks each branch from its flop
+# nearest the previous one to the nearest flop not yet taken. A chain with
+# hclk flops takes them as one run where they lie along the path, each
+# change of clock through a lockup latch, so that scan_in and scan_out
+# always meet clk flops, as the SDC times them.
+
+# Nearest-neighbour walk from (x, y); returns the order and where it ends.
+proc walk {members x y} {
+  set order {}
+  while {[llength $members] > 0} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach flop $members {
+      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $members $best] inst x y
+    lappend order $inst
+    set members [lreplace $members $best $best]
+  }
+  return [list $order $x $y]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
   lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set flops [lsort -integer -index 1 $flops]
+
+# Whole branches, west to east by their centre
+set branch_flops [dict create]
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  dict lappend branch_flops [list [domain_of [$inst getName]] [branch_of $inst]] $flop
+}
+set branch_order {}
+dict for {key members} $branch_flops {
+  set sum_x 0.0
+  foreach flop $members {
+    set sum_x [expr {$sum_x + [lindex $flop 1]}]
+  }
+  lappend branch_order [list [expr {$sum_x / [llength $members]}] [lsort -integer -index 1 $members]]
+}
+set flops {}
+foreach branch [lsort -real -index 0 $branch_order] {
+  lappend flops {*}[lindex $branch 1]
+}
 set total [llength $flops]
+set path_end [expr {2 * [[$block getDieArea] yMax]}]
 set chains {}
+set flop_branches [dict create]
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $total / $chain_count}]
-  set strip [lrange $flops $start [expr {$end - 1}]]
+  set chain_flops [lrange $flops $start [expr {$end - 1}]]
   set start $end
-  set middle [lindex $strip [expr {[llength $strip] / 2}] 1]
-  set north {}
-  set south {}
-  foreach flop $strip {
-    if {[lindex $flop 1] < $middle} { lappend north $flop } else { lappend south $flop }
-  }
-  set fabric {}
-  set core {}
-  foreach flop [concat [lsort -integer -index 2 $north] [lsort -integer -decreasing -index 2 $south]] {
+  set middle [lindex [lsort -integer -index 1 $chain_flops] [expr {[llength $chain_flops] / 2}] 1]
+
+  # Branch groups
+  set groups [dict create]
+  foreach flop $chain_flops {
     set inst [lindex $flop 0]
-    if {[domain_of [$inst getName]] eq "hclk"} { lappend fabric $inst } else { lappend core $inst }
+    set branch [branch_of $inst]
+    dict set flop_branches [$inst getName] $branch
+    dict lappend groups [list [domain_of [$inst getName]] $branch] $flop
   }
+  set core_groups {}
+  set fabric_groups {}
+  set fabric_count 0
+  set fabric_sum 0.0
+  dict for {key members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members {
+      set sum_x [expr {$sum_x + [lindex $flop 1]}]
+      set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    set position [expr {$sum_y / [llength $members]}]
+    if {$sum_x / [llength $members] >= $middle} {
+      set position [expr {$path_end - $position}]
+    }
+    if {[lindex $key 0] eq "hclk"} {
+      lappend fabric_groups [list $position $members]
+      incr fabric_count [llength $members]
+      set fabric_sum [expr {$fabric_sum + $position * [llength $members]}]
+    } else {
+      lappend core_groups [list $position $members]
+    }
+  }
+  set core_groups [lsort -real -index 0 $core_groups]
+  set fabric_groups [lsort -real -index 0 $fabric_groups]
+
+  # Place of the hclk run
+  set head_count 0
+  if {$fabric_count > 0} {
+    foreach group $core_groups {
+      if {[lindex $group 0] < $fabric_sum / $fabric_count} { incr head_count }
+    }
+    set head_count [expr {max(1, min($head_count, [llength $core_groups] - 1))}]
+  }
+
+  # Walk from the scan input
+  lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] found x y
+  set parts {}
+  foreach part [list [lrange $core_groups 0 [expr {$head_count - 1}]] $fabric_groups [lrange $core_groups $head_count end]] {
+    set order {}
+    foreach group $part {
+      lassign [walk [lindex $group 1] $x $y] members x y
+      lappend order {*}$members
+    }
+    lappend parts $order
+  }
+  lassign $parts head fabric tail
+  set core [concat $head $tail]
+  set split [llength $head]
+
+  # Chain end
   set last [expr {[llength $core] - 1}]
   while {$last >= 0 && [is_first_stage [lindex $core $last]]} {
     incr last -1
@@ -93,8 +298,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "stitch: chain $chain has no clk flop that may end it"
   }
   set core [concat [lreplace $core $last $last] [list [lindex $core $last]]]
-  set half [expr {[llength $core] / 2}]
-  lappend chains [list [lrange $core 0 [expr {$half - 1}]] $fabric [lrange $core $half end]]
+  if {$last < $split} {
+    incr split -1
+  }
+  set split [expr {max(1, min($split, [llength $core] - 1))}]
+  lappend chains [list [lrange $core 0 [expr {$split - 1}]] $fabric [lrange $core $split end]]
 }
 
 # STITCHING
@@ -103,6 +311,7 @@ set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set listing [open build/zpe/place/zpe.chains w]
 set lengths {}
 set lockups 0
+set branch_changes 0
 
 proc add_lockup {chain source target data} {
   global block lockup_master listing lockups
@@ -128,6 +337,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach inst [concat {*}[lindex $chains $chain]] {
     if {$source ne "" && [domain_of [$source getName]] ne [domain_of [$inst getName]]} {
       set previous [add_lockup $chain $source $inst $previous]
+    }
+    if {$source ne "" && [dict get $flop_branches [$source getName]] ne [dict get $flop_branches [$inst getName]]} {
+      incr branch_changes
     }
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -168,7 +380,7 @@ close $listing
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-puts "stitch: $total scan flops in $chain_count chains of $shortest to $longest, $lockups lockup latches"
+puts "stitch: $total scan flops in $chain_count chains of $shortest to $longest, $lockups lockup latches, $branch_changes changes of clock branch"
 if {$longest > 1.05 * $shortest} {
   error "stitch: chains differ by more than 5%"
 }

@@ -169,6 +169,16 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - not run
      - 38,338 (57%)
      - r18_global_route_capacity.rst
+   * - scan chains by clock branch
+     - 96396ab
+     - clock tree, setup repair on the worst endpoint, hold capped at 5%
+     - -482
+     - -402
+     - -118 (TNS -35 ns)
+     - not run
+     - not run
+     - 38,080 (56%)
+     - r20_stitch_by_branch.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst, and
 the early IR look on the frozen placement in r16_early_ir_look.rst.
