@@ -70,8 +70,16 @@ $(ROUTE_PARASITICS) &: $(BUILD)/fix/timing.sha
 	test -s $(ROUTE_TIMING)/parasitics/SS.spef
 	test -s $(ROUTE_TIMING)/parasitics/FF.spef
 
-$(BUILD)/fix/inputs.sha: $(BUILD)/route/zpe.odb $(ROUTE_PARASITICS) FORCE
-	@scripts/stamp $@ --value "SETUP_REPAIR_PERCENT=$(SETUP_REPAIR_PERCENT)" --value "FIX_REPAIR=$(FIX_REPAIR)" $(BUILD)/route/zpe.odb $(ROUTE_PARASITICS) \
+# With FIX_REPAIR=0 the stage keeps the routed database and needs no
+# timing run.
+ifeq ($(FIX_REPAIR),0)
+FIX_PARASITICS :=
+else
+FIX_PARASITICS := $(ROUTE_PARASITICS)
+endif
+
+$(BUILD)/fix/inputs.sha: $(BUILD)/route/zpe.odb $(FIX_PARASITICS) FORCE
+	@scripts/stamp $@ --value "SETUP_REPAIR_PERCENT=$(SETUP_REPAIR_PERCENT)" --value "FIX_REPAIR=$(FIX_REPAIR)" $(BUILD)/route/zpe.odb $(FIX_PARASITICS) \
 	  flow/fix.tcl $(BACKEND_COMMON)
 
 $(BUILD)/fix/zpe.odb: $(BUILD)/fix/inputs.sha

@@ -22,6 +22,13 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 
+if {!$::env(FIX_REPAIR)} {
+  puts "fix: repair skipped (FIX_REPAIR=0), the routed database is kept as it is"
+  write_db build/zpe/fix/zpe.odb
+  write_def build/zpe/fix/zpe.def
+  exit
+}
+
 # SIGN-OFF PARASITICS
 # signoff extracted the routed database for its own timing run. Its files
 # may use | as the divider, since the flat names hold slashes.
@@ -40,10 +47,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set violations [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
   || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
-if {!$violations || !$::env(FIX_REPAIR)} {
-  if {$violations} {
-    puts "fix: repair skipped (FIX_REPAIR=0), the routed database is kept with its violations"
-  }
+if {!$violations} {
   puts "fix: nothing to repair, the routed database is kept as it is"
   write_db build/zpe/fix/zpe.odb
   write_def build/zpe/fix/zpe.def
