@@ -89,7 +89,7 @@ early: $(BUILD)/place/zpe.odb
 PYTHON_EXE ?= python3
 pictures: $(BUILD)/place/zpe.odb $(BUILD)/final/zpe.gds
 	openroad -python -exit scripts/layout_picture.py $(BUILD)/place/zpe.odb runs/zpe_place.png
-	$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/final/zpe.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/zpe_route.png
+	$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/final/zpe.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/zpe_route.png 1600
 
 # MODELS AND BENCH
 model:
