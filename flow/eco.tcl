@@ -912,13 +912,19 @@ if {[info exists ::env(ECO_START)]} {
   set start $::env(ECO_START)
 }
 read_db $start
-set ::clock_tree_built 1
-source flow/constraints.tcl
-source flow/rc.tcl
-set_thread_count 8
-
 set block [ord::get_db_block]
 set routed_start [design_is_routed]
+
+# A placed start has no clock tree yet, so its clocks stay ideal, as in the
+# placement stage. Scan enable is cut for setup only, as in the repair
+# stages, so that shift paths still get hold repair.
+set ::clock_tree_built $routed_start
+source flow/constraints.tcl
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+source flow/rc.tcl
+set_thread_count 8
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* DHL*}
+set_dont_use $dont_use
 
 # FROZEN PLACES
 set frozen_places {}
@@ -1071,7 +1077,30 @@ close $handle
 unset text
 set database [read_netlist build/eco/$stage/database.v]
 dict set register_names database [dict get $register_names frozen]
-dict set database gate_names [dict get $frozen gate_names]
+set database_numbers {}
+
+# The clock-tree stage copies some clock gates. A copy shares the enable
+# logic of its original, so it is known by the original's name.
+proc enable_number {inst} {
+  set pins [dict create {*}[dict get $::database inputs $inst]]
+  return [net_number database [dict get $pins ENA]]
+}
+set gate_names [dict get $frozen gate_names]
+set enables {}
+dict for {inst name} $gate_names {
+  if {[dict exists $database inputs $inst]} {
+    dict set enables [enable_number $inst] $name
+  }
+}
+dict for {inst master} [dict get $database masters] {
+  if {[kind_of $master] eq "gate" && ![dict exists $gate_names $inst] && [dict exists $database inputs $inst]} {
+    set enable [enable_number $inst]
+    if {[dict exists $enables $enable]} {
+      dict set gate_names $inst [dict get $enables $enable]
+    }
+  }
+}
+dict set database gate_names $gate_names
 set database_numbers {}
 set database_values {}
 set mismatches {}
@@ -1119,6 +1148,7 @@ while {[llength $old_nets]} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       lappend old_nets [[$iterm getNet] getName]
+      lappend touched [[$iterm getNet] getName]
     }
   }
   lappend removed [$inst getName]
@@ -1191,52 +1221,10 @@ dict for {inst place} $places {
   $inst setPlacementStatus PLACED
 }
 
-# ELECTRICAL REPAIR
-# The new cells come without the buffers of the ECO netlist, and a patched
-# net takes over every load of the frozen one. Every net that no new cell
-# touches is held while repair_design buffers and sizes. Holding the frozen
-# cells as well would stop it from buffering in front of their pins.
-set new_nets {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set new_nets [$iterm getNet] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {![dict exists $new_nets $net] && [$net getSigType] eq "SIGNAL"} {
-    $net setDoNotTouch 1
-  }
-}
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters $inst [$inst getMaster]
-}
-estimate_parasitics -placement
-repair_design -verbose
-
-# A frozen cell that repair resized gets its own master back, since a wider
-# cell would no longer fit between its locked neighbours.
-foreach inst [$block getInsts] {
-  if {[dict exists $masters $inst] && ![dict exists $places $inst] && [$inst getMaster] ne [dict get $masters $inst]} {
-    $inst swapMaster [dict get $masters $inst]
-  }
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $places $inst] && ![dict exists $frozen_places [$inst getName]] && ![$inst isBlock]
-      && ![string match {TAPCELL*} [[$inst getMaster] getName]]} {
-    dict set places $inst {}
-    lappend added $inst
-  }
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-
-# LEGAL PLACES
-# Every frozen cell is locked while the legalizer runs, so that only the
-# new cells move, and gets its own status back afterwards.
+# PLACEMENT OF THE NEW CELLS
+# Every frozen cell is locked from here until the last legalization, so
+# that only the new cells and the repair's buffers move. The placer starts
+# from the first places and spreads the new cells among the locked ones.
 set statuses {}
 foreach inst [$block getInsts] {
   if {[dict exists $places $inst]} {
@@ -1247,22 +1235,187 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+global_placement -skip_initial_place -density 0.90
 detailed_placement
+
+# REPAIR OF THE NEW LOGIC
+# The new cells are the ECO netlist's gates at unit size, without its
+# buffers, and a patched net takes over every load of the frozen one. Every
+# net that no new cell touches is held during repair, so that it buffers
+# and sizes along the new logic alone. The frozen cells cannot be held as
+# well, since buffering in front of a held cell's pin stops the repair
+# (ODB-0370).
+set masters {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_places [$inst getName]]} {
+    dict set masters $inst [$inst getMaster]
+  }
+}
+
+proc hold_frozen_nets {} {
+  global block masters
+  set new_nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters $inst] || [$inst isBlock] || [string match {TAPCELL*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set new_nets [$iterm getNet] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch [expr {![dict exists $new_nets $net] && [$net getSigType] eq "SIGNAL"}]
+  }
+}
+
+proc release_nets {} {
+  foreach net [$::block getNets] {
+    $net setDoNotTouch 0
+  }
+}
+
+# Sign-off's frozen check compares places, not masters, so a frozen cell
+# that the repair resized keeps its new master where it still fits at its
+# own place: another Vt of the same width, or a wider cell with free sites
+# on its right. Any other gets its own size back at SLVT, which keeps part
+# of what the repair wanted from it. A mirrored cell keeps its origin at
+# its right edge when it is resized, so every resized cell is first set
+# back to its own place, and every frozen cell stands at its own width
+# until it is kept at the new one.
+proc put_back {inst} {
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation {*}[dict get $::frozen_places [$inst getName]]
+  $inst setPlacementStatus $status
+}
+
+proc fit_frozen_cells {} {
+  global block masters
+  set resized {}
+  dict for {inst master} $masters {
+    if {[$inst getMaster] ne $master} {
+      put_back $inst
+      lappend resized $inst
+    }
+  }
+  set rows {}
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    } elseif {[dict exists $masters $inst] || [string match {TAPCELL*} [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      set width [expr {[dict exists $masters $inst] ? [[dict get $masters $inst] getWidth] : [$box getDX]}]
+      dict set rows [$box yMin] $inst [list [$box xMin] [expr {[$box xMin] + $width}]]
+    }
+  }
+  set core [$block getCoreArea]
+  set restored 0
+  foreach inst $resized {
+    set master [dict get $masters $inst]
+    if {[[$inst getMaster] getWidth] <= [$master getWidth]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set clash [expr {[$box xMax] > [$core xMax]}]
+    dict for {other span} [dict get $rows [$box yMin]] {
+      lassign $span x1 x2
+      if {$other ne $inst && $x1 < [$box xMax] && $x2 > [$box xMin]} {
+        set clash 1
+        break
+      }
+    }
+    foreach macro $macro_boxes {
+      if {[$macro xMin] < [$box xMax] && [$macro xMax] > [$box xMin] && [$macro yMin] < [$box yMax]
+          && [$macro yMax] > [$box yMin]} {
+        set clash 1
+      }
+    }
+    if {$clash} {
+      set fastest [$::db findMaster [regsub {_(R|L|SL)$} [$master getName] _SL]]
+      $inst swapMaster [expr {$fastest eq "NULL" ? $master : $fastest}]
+      put_back $inst
+      incr restored
+    } else {
+      dict set rows [$box yMin] $inst [list [$box xMin] [$box xMax]]
+    }
+  }
+  puts "eco: [expr {[llength $resized] - $restored}] frozen cells resized in place, $restored more set back to their own size"
+}
+
+# The clock buffers of a routed start are held, as in the repair stages,
+# since setup repair would swap them to another Vt and move the tree.
+set clock_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend clock_buffers [$iterm getInst]
+    }
+  }
+}
+foreach inst $clock_buffers {
+  $inst setDoNotTouch 1
+}
+
+# ELECTRICAL REPAIR
+hold_frozen_nets
+estimate_parasitics -placement
+set_dont_use *_SL
+repair_design -verbose
+unset_dont_use *_SL
+set_dont_use $dont_use
+release_nets
+
+# TIMING REPAIR
+# Buffer removal, pin swaps and gate clones stay off, since they would
+# remove frozen buffers or rewire held nets. A second round after the
+# legalizer takes up what the first left, mostly TNS. Hold is repaired in
+# the last round.
+foreach round {1 2} {
+  hold_frozen_nets
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 10 -max_passes 50 -skip_last_gasp -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -verbose
+  if {$round == 2 && [catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 2 -verbose} message]
+      && ![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  release_nets
+  fit_frozen_cells
+  detailed_placement
+}
+foreach inst $clock_buffers {
+  $inst setDoNotTouch 0
+}
+
+foreach inst [$block getInsts] {
+  if {![dict exists $places $inst] && ![dict exists $masters $inst] && ![$inst isBlock]
+      && ![string match {TAPCELL*} [[$inst getMaster] getName]]} {
+    dict set places $inst {}
+    lappend added $inst
+  }
+}
 dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }
 check_placement -verbose
 
 # REPORTS
-if {$routed_start} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+# Before routing, both starts are timed on placement parasitics, as in the
+# repair. A routed start is timed again from extraction at the end.
+estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns -max
+report_worst_slack -min
+report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -through [get_cells eco_*] -format end -group_path_count 5
 report_checks -path_delay max -through [get_cells eco_*] -group_path_count 20 \
   -format full_clock_expanded -fields {slew cap fanout} > build/eco/$stage/paths.txt
 
@@ -1295,6 +1448,18 @@ if {!$routed_start} {
 }
 
 # ROUTING
+# Every net of a new cell or of a resized frozen cell is routed again,
+# along with the nets that the patch and the dead gates left.
+foreach inst [concat $added [dict keys $masters]] {
+  if {[dict exists $masters $inst] && [$inst getMaster] eq [dict get $masters $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {

@@ -179,6 +179,16 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - not run
      - 38,080 (56%)
      - r20_stitch_by_branch.rst
+   * - late change with repair of its new logic
+     - 96396ab with eco/late_change.patch
+     - ECO placement and repair (placed start)
+     - -268
+     - -163
+     - not run
+     - not run
+     - not run
+     - 98.252% of frozen cells unmoved
+     - r21_eco_repair.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst, and
 the early IR look on the frozen placement in r16_early_ir_look.rst.

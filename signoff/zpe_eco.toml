@@ -21,7 +21,7 @@ gds = "build/eco/final/zpe.gds"
 [frozen]
 start = "build/zpe/$start/zpe.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the patch moves each changed end pin to a new cone and removes the frozen gates that nothing reads any more, and every other frozen cell is locked in place"
+reason = "the patch moves each changed end pin to a new cone and removes the frozen gates that nothing reads any more; every other frozen cell keeps its place, and timing repair may give one another Vt or size only where it still fits there"
 
 # TARGETS OF THE LATE CHANGE
 [[goal]]
@@ -32,6 +32,10 @@ min = 95.0
 [[goal]]
 figure = "eco_cells"
 value = "cells_added"
+
+[[goal]]
+figure = "frozen_cells_resized"
+value = "cells_resized"
 
 # MODES
 [[mode]]
