@@ -169,6 +169,16 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - not run
      - 38,338 (57%)
      - r18_global_route_capacity.rst
+   * - first full pass
+     - 96396ab
+     - GDS and a whole signoff run; detailed route after the router's first iteration
+     - -738 (signoff, func SS)
+     - -1,046
+     - -137 (func FF), -192 (shift FF)
+     - 0 at global route
+     - 57,103 (router)
+     - 38,099 (56%)
+     - r19_first_full_pass.rst
    * - scan chains by clock branch
      - 96396ab
      - clock tree, setup repair on the worst endpoint, hold capped at 5%

@@ -4,44 +4,45 @@
 
 The block is built flat in ASAP7 at 1.0625 GHz (941 ps) with 21 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); the review findings are in [doc/design_review.rst](doc/design_review.rst) and the chip rules in [doc/integration.rst](doc/integration.rst).
 
-![placement](runs/zpe_place.png)
+![routed layout](runs/zpe_route.png)
 
-The picture is the placement of the fourth RTL round (RTL 96396ab, flow 66bed96, drawn by `make pictures`): the eight leaf-data macros in the north band, the summary, pattern and tag macros and the register files in the south band, the west and east port zones, and the lighter area above the pattern-data macros kept for the late change.
+The picture is the first full pass's GDS (RTL 96396ab, record r19, drawn by `make pictures`), M2 to M7 only: M2 blue, M3 red, M4 green, M5 yellow, M6 magenta and M7 cyan. The eight leaf-data macros sit in the north band, the summary, pattern and tag macros and the register files in the south band; M6 carries most of the horizontal wiring across both bands. The placement picture, with cell density and the lighter area kept for the late change, is [runs/zpe_place.png](runs/zpe_place.png).
 
 ## Status
 
-Not signed off. The RTL, its testbench and reference model, the protocol models, the constraints and the flow through placement are complete; the bench passes and `make ci` passes. The RTL is frozen at 96396ab, and with it the outline (runs/r13_rtl_freeze.rst).
+Not signed off. The RTL is frozen at 96396ab, and with it the outline (runs/r13_rtl_freeze.rst). The RTL, its testbench and reference model, the protocol models, the constraints and the flow to GDS are complete; the bench passes and `make ci` passes. The frozen RTL has been taken to GDS once, with its detailed route cut after the router's first iteration, and judged by a whole `signoff run` (runs/r19_first_full_pass.rst).
 
-What is closed: the specification and review table, the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, and the early IR look (1.66% at worst with the SRAM budgets).
+What is closed: the specification and review table, the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, the early IR look (1.66% at worst with the SRAM budgets), global routing with no overflow, and, on the first full pass's final netlist, the gate-level bench, equivalence with the synthesized netlist and power.
 
 What is open, each with its figures in `signoff/pending`:
 
-- Setup timing. The fourth RTL round places at -191 ps with setup repair, against a bar of about -47 ps. After the tree the clock-gate enables miss by about 560 ps, which needs RTL changes.
-- Hold. Scan chains are stitched across gated clock branches, so shift-mode hold takes the whole hold-buffer budget.
-- Routing. Global routing of the frozen RTL's tree did not converge (congestion along the south macro band), so no detailed route, GDS, hand-off view or whole `signoff run` exists yet.
+- Detailed routing. The router needs about 47 GB for its first iteration, so the full pass ran that iteration alone and left 57,103 violations; LVS then finds 2,618 shorts and the timing is not meaningful yet. A routed database without violations does not exist.
+- Setup timing. The fourth RTL round places at -191 ps with setup repair, against a bar of about -47 ps. After the tree the worst paths are the DRAM unit gate's enables, which start at the `dram_rd_valid` input, and the 512 `s2m_drs_data` registers, whose launch clock arrives 163 ps after their capture clock.
+- Hold. Stitching the chains by clock branch (runs/r20_stitch_by_branch.rst, committed after the full pass) cuts shift-mode hold from 26,383 endpoints to 6,192, but functional hold alone still exceeds the 5% buffer cap.
+- Crossings: one chain's clock change follows a synchronizer's first stage. The register comparison against the RTL fails on the final netlist although equivalence with the synthesized netlist and the gate-level bench pass; its cause is not found yet.
 - Mutants: 25 of 30 against 26; the survivors hold clock-gate enables on or need more events than the bench's time allows.
 - The late change: rebased onto the frozen RTL, its placed trial keeps 98.26% of the frozen cells in place (target 95%), but its new paths miss setup by 1.55 ns and it has not been routed.
 
 A fifth RTL round (branch `rtl-round5`, not merged) shortens the P-stage compare and R's inputs further, placed without repair at -374 ps against -425 ps for the fourth round's last placed draft, but moves the `s2m_drs_data` select away from its output register.
 
-Figures below come from RTL 96396ab with the flow of 66bed96 unless the run says otherwise.
+Figures below come from RTL 96396ab. Placement figures use the flow of 66bed96; full-pass figures use the placement of 41f1919 and the later stages as committed at 1265ed6 (record r19) and the whole `signoff run` on its GDS.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock (clk) | 941 ps at SS, 0.63 V, 100 C | worst setup slack -191 ps after placement and setup repair; -564 ps after the tree, at a clock-gate enable | runs/r12_fourth_round_placement.rst, runs/r14_fourth_round_tree.rst |
-| hold | 10 ps uncertainty at FF | -173 ps after the tree, 33,408 endpoints failing before repair, repair capped at 5% | runs/r14_fourth_round_tree.rst |
-| routing | M1 to M7 for signals | global route not converged after 40 extra iterations; detailed route not run | runs/r14_fourth_round_tree.rst |
+| clock (clk) | 941 ps at SS, 0.63 V, 100 C | worst setup slack -191 ps after placement and setup repair; -503 ps after the tree; -607 ps at global route; -738 ps at signoff on the first full pass (func, SS), with the route unfinished | runs/r12_fourth_round_placement.rst, runs/r19_first_full_pass.rst |
+| hold | 10 ps uncertainty at FF | -97 ps after the tree (repair capped at 5%), -138 ps at global route; -137 ps in func and -192 ps in shift at FF on the first full pass | runs/r19_first_full_pass.rst |
+| routing | M1 to M7 for signals | global route without overflow (5 min 41 s); detailed route after one iteration: 57,103 violations, 1,740,655 um of wire | runs/r18_global_route_capacity.rst, runs/r19_first_full_pass.rst |
 | sustained throughput | 68.0 GB/s | 68.01 GB/s | bench `+test=workload` |
 | elided read latency | 7 cycles | 7 cycles worst, 6 best | every bench run with elided reads |
 | cells | about 50,000 planned, 150,000 size bar | 98,979 logic cells (17,418 um2) at TRACKER_ENTRIES 8 | runs/r12_fourth_round_placement.rst |
-| outline | 1.6:1 at 46% | die 334.746 x 209.520 um, core 330.426 x 205.200 um at 46%, frozen | runs/r13_rtl_freeze.rst |
+| outline | 1.6:1 at 46% | die 334.746 x 209.520 um, core 330.426 x 205.200 um at 46%, frozen; 56% after the tree | runs/r13_rtl_freeze.rst |
 | coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | `signoff run --only design,bench,coverage,mutants` on 96396ab |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 (open: the survivors are listed in signoff/pending) | `signoff run --only design,bench,coverage,mutants` on 96396ab |
 | idle power | 15% of the workload's | 3.6% (1.707 of 47.843 mW, tree database, placement parasitics) | `make check-idle-power` on the tree of 96396ab (runs/r14_fourth_round_tree.rst) |
 | late change | 95% of frozen cells unmoved | 98.26% (placed trial on the frozen RTL; setup on the new paths -1,551 ps, not routed) | runs/r17_eco_on_frozen_rtl.rst |
-| SLVT share | at most 25% of cells | 2.0% after placement (setup repair only); not yet on a final netlist | runs/r12_fourth_round_placement.rst |
-| IR drop | 3% of 0.70 V | 0.98% on VDD and 1.66% on VSS with the SRAM budgets alone (early look, placement of 41f1919; 4.51% before the grid fix); signoff's ir not run | runs/r16_early_ir_look.rst |
-| DRC, LVS, slew, antenna | | not measured: no routed design | |
+| SLVT share | at most 25% of cells | 2.0% after placement (setup repair only) | runs/r12_fourth_round_placement.rst |
+| IR drop | 3% of 0.70 V | 0.98% on VDD and 1.66% on VSS with the SRAM budgets alone (early look, placement of 41f1919); @@SIGNOFFIR@@ | runs/r16_early_ir_look.rst, runs/r19_first_full_pass.rst |
+| DRC, LVS | clean | DRC: 3 of 22 items pass on 143 of 714 windows; LVS: 2,618 shorts (first full pass) | runs/r19_first_full_pass.rst |
 
 Open items with their figures are in `signoff/pending`; every run and its record is in [runs/](runs/index.rst).
 
@@ -51,7 +52,7 @@ The test command, which CI runs on every change:
 
     make ci
 
-It runs `signoff run signoff/zpe.toml --only lock,design,bench,mutants`, the flow through placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placement, and the floorplan and scan check. It took 29 minutes on a clean checkout of 41f1919.
+It runs `signoff run signoff/zpe.toml --only lock,design,bench,mutants`, the flow through placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placement, and the floorplan and scan check. It took 34 minutes on a clean checkout of 1265ed6.
 
 Other targets: `make synth floorplan pdn scan place cts grt route fix final views` (each stage saves its database under `build/zpe/<stage>/` and is redone only when the content of its inputs changes), `make model` (the Murphi models, outside CI), `make pictures`, and `make signoff` (the whole flow to GDS, the late change, every sign-off check and the project's own checks; hours).
 
