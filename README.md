@@ -41,7 +41,7 @@ Figures below come from RTL 96396ab. Placement figures use the flow of 66bed96; 
 | idle power | 15% of the workload's | 3.6% (1.707 of 47.843 mW, tree database, placement parasitics) | `make check-idle-power` on the tree of 96396ab (runs/r14_fourth_round_tree.rst) |
 | late change | 95% of frozen cells unmoved | 98.26% (placed trial on the frozen RTL; setup on the new paths -1,551 ps, not routed) | runs/r17_eco_on_frozen_rtl.rst |
 | SLVT share | at most 25% of cells | 2.0% after placement (setup repair only) | runs/r12_fourth_round_placement.rst |
-| IR drop | 3% of 0.70 V | 0.98% on VDD and 1.66% on VSS with the SRAM budgets alone (early look, placement of 41f1919); @@SIGNOFFIR@@ | runs/r16_early_ir_look.rst, runs/r19_first_full_pass.rst |
+| IR drop | 3% of 0.70 V | 0.98% on VDD and 1.66% on VSS with the SRAM budgets alone (early look, placement of 41f1919; 4.51% before the grid fix); signoff's ir on the full pass not yet reported | runs/r16_early_ir_look.rst, runs/r19_first_full_pass.rst |
 | DRC, LVS | clean | DRC: 3 of 22 items pass on 143 of 714 windows; LVS: 2,618 shorts (first full pass) | runs/r19_first_full_pass.rst |
 
 Open items with their figures are in `signoff/pending`; every run and its record is in [runs/](runs/index.rst).
