@@ -36,7 +36,7 @@ $(CHECKS)/zpe.v: FORCE
 	@mkdir -p $(@D)
 	test -f $(CHECK_DB)
 	printf 'source flow/load.tcl\nread_db %s\nwrite_verilog %s\n' $(CHECK_DB) $@.written | $(OPENROAD) 2>&1 | tail -3
-	sed -E -e 's/^( *)ICGx[0-9A-Za-z]+_ASAP7_75t_[RL] /\1scan_shift_clock_gate /' -e '/^ *TAPCELL_ASAP7_75t_[RL] /d' $@.written > $@.new
+	sed -E -e 's/^( *)ICGx[0-9A-Za-z]+_ASAP7_75t_[RL] /\1scan_shift_clock_gate /' -e '/^ *(TAPCELL|FILLER|FILLERxp5)_ASAP7_75t_(R|L|SL) /d' $@.written > $@.new
 	rm $@.written
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

@@ -170,10 +170,16 @@ The run had not printed its verdict when this record was written; with lvs,
 drc, rtl and crossings failing and not listed in signoff/pending at its
 start, it cannot be better than SIGNOFF FAIL.
 
+The project's own checks on the final netlist (``make check-slvt
+check-scan-shift check-reset-sim``): SLVT 3,772 of 128,587 cells (2.9%, at
+most 25%), the scan shift through all 12 chains passes, and no control
+output is unknown in 600 cycles after a four-state reset. The netlist
+writer of these checks first failed on the final database, whose filler
+cells have no simulation model; it now drops them as it drops the taps.
+
 Not run in this pass: the router's later iterations, the last-repair
-stage's timing repair and ECO route (``FIX_REPAIR=0``), and the project's
-own checks on the final netlist (scan shift, four-state reset, idle power,
-SLVT share, clock report), which ran on the tree database of record r14
-only. The full pass used the strip order of the scan chains; the branch
+stage's timing repair and ECO route (``FIX_REPAIR=0``), and the idle-power
+and clock-report checks on the final netlist (they ran on the tree database
+of record r14 only). The full pass used the strip order of the scan chains; the branch
 order of record r20 was committed after it and has not been through a full
 pass.
