@@ -57,7 +57,7 @@ Stage by stage
      - -136.75
      - -122.4
      - 8,127 setup and 8,248 hold endpoints miss
-     - 52 min (whole run)
+     - the whole run had not finished after 80 min
 
 Global route
 ------------
@@ -153,8 +153,8 @@ final database, GDS and netlist of this pass:
      - open
      - 25 of 30 as before (pending row)
    * - clocks, macros, grid, ir, routing
-     - not reported yet
-     - still running when this record was written
+     - not reported
+     - the run had not reached them when the session ended: after 80 minutes its only running step was the shift-mode SS constraint audit, single-threaded, in its 25th minute
 
 The worst setup path at signoff is the global route's, now 131 ps worse.
 The worst functional hold path runs between two gated branches, the
@@ -166,9 +166,10 @@ response gate's copy and a pipe gate's copy, whose capture side passes a
     expected_pattern[16]$_DFF_P_/CLK                    0.4982 (capture)
     slack                                              -0.1368
 
-The run had not printed its verdict when this record was written; with lvs,
-drc, rtl and crossings failing and not listed in signoff/pending at its
-start, it cannot be better than SIGNOFF FAIL.
+The run had not finished, so it printed no verdict; with lvs, drc, rtl and
+crossings failing and not listed in signoff/pending at its start, it cannot
+be better than SIGNOFF FAIL. The five groups above remain unjudged on this
+pass.
 
 The project's own checks on the final netlist (``make check-slvt
 check-scan-shift check-reset-sim``): SLVT 3,772 of 128,587 cells (2.9%, at

@@ -10,7 +10,7 @@ The picture is the first full pass's GDS (RTL 96396ab, record r19, drawn by `mak
 
 ## Status
 
-Not signed off. The RTL is frozen at 96396ab, and with it the outline (runs/r13_rtl_freeze.rst). The RTL, its testbench and reference model, the protocol models, the constraints and the flow to GDS are complete; the bench passes and `make ci` passes. The frozen RTL has been taken to GDS once, with its detailed route cut after the router's first iteration, and judged by a whole `signoff run` (runs/r19_first_full_pass.rst).
+Not signed off. The RTL is frozen at 96396ab, and with it the outline (runs/r13_rtl_freeze.rst). The RTL, its testbench and reference model, the protocol models, the constraints and the flow to GDS are complete; the bench passes and `make ci` passes. The frozen RTL has been taken to GDS once, with its detailed route cut after the router's first iteration, and a whole `signoff run` judged it in both modes except for five groups (clocks, macros, grid, ir, routing) that it had not reached when the session ended (runs/r19_first_full_pass.rst).
 
 What is closed: the specification and review table, the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, the early IR look (1.66% at worst with the SRAM budgets), global routing with no overflow, and, on the first full pass's final netlist, the gate-level bench, equivalence with the synthesized netlist, power, the scan shift through all 12 chains and the four-state reset run.
 
@@ -41,7 +41,7 @@ Figures below come from RTL 96396ab. Placement figures use the flow of 66bed96; 
 | idle power | 15% of the workload's | 3.6% (1.707 of 47.843 mW, tree database, placement parasitics) | `make check-idle-power` on the tree of 96396ab (runs/r14_fourth_round_tree.rst) |
 | late change | 95% of frozen cells unmoved | 98.26% (placed trial on the frozen RTL; setup on the new paths -1,551 ps, not routed) | runs/r17_eco_on_frozen_rtl.rst |
 | SLVT share | at most 25% of cells | 2.0% after placement; 2.9% (3,772 of 128,587) on the first full pass's final netlist | runs/r12_fourth_round_placement.rst, runs/r19_first_full_pass.rst |
-| IR drop | 3% of 0.70 V | 0.98% on VDD and 1.66% on VSS with the SRAM budgets alone (early look, placement of 41f1919; 4.51% before the grid fix); signoff's ir on the full pass not yet reported | runs/r16_early_ir_look.rst, runs/r19_first_full_pass.rst |
+| IR drop | 3% of 0.70 V | 0.98% on VDD and 1.66% on VSS with the SRAM budgets alone (early look, placement of 41f1919; 4.51% before the grid fix); signoff's ir on the full pass not reached | runs/r16_early_ir_look.rst, runs/r19_first_full_pass.rst |
 | DRC, LVS | clean | DRC: 3 of 22 items pass on 143 of 714 windows; LVS: 2,618 shorts (first full pass) | runs/r19_first_full_pass.rst |
 
 Open items with their figures are in `signoff/pending`; every run and its record is in [runs/](runs/index.rst).
