@@ -64,7 +64,7 @@ $(BUILD)/route/zpe.odb: $(BUILD)/route/inputs.sha
 	@awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {gb = kb / 1048576; \
 	  printf "route: the detailed router needs about 47 GB; memory and swap here: %.1f GB\n", gb; exit (gb < 52)}' /proc/meminfo \
 	  || { echo "route: not enough memory and swap for the detailed router"; exit 1; }
-	$(TIMED) $(OPENROAD) -threads 8 flow/route.tcl 2>&1 | tee $(@D)/log.txt
+	$(TIMED) $(OPENROAD) -threads 12 flow/route.tcl 2>&1 | tee $(@D)/log.txt
 
 route: $(BUILD)/route/zpe.odb
 

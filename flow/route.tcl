@@ -2,7 +2,9 @@ set corners {slow fast}
 source flow/load.tcl
 read_db build/zpe/grt/zpe.odb
 read_guides build/zpe/grt/zpe.guide
-set_thread_count 8
+# Twelve threads: the router's memory grows with its batches of workers, not
+# with the threads (record r36).
+set_thread_count 12
 
 # DETAILED ROUTE
 # Signals stay on M2 to M7, as in the global route.
@@ -11,7 +13,10 @@ set iterations {}
 if {$::env(ROUTE_END_ITERATION) ne ""} {
   set iterations [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
 }
-detailed_route -output_drc build/zpe/route/drc.rpt -verbose 1 {*}$iterations
+# Every fourth iteration also writes its markers beside drc.rpt, so that a
+# route stopped for time still shows where it stood.
+detailed_route -output_drc build/zpe/route/drc.rpt -drc_report_iter_step 4 \
+  -verbose 1 {*}$iterations
 if {![design_is_routed]} {
   error "route: some nets are not routed"
 }
