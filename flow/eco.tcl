@@ -298,6 +298,7 @@ set ::clock_tree_built $routed_start
 source flow/constraints.tcl
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 source flow/rc.tcl
+source flow/incremental_route.tcl
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* DHL* *_R}
 set_dont_use $dont_use
 estimate_parasitics -placement
@@ -761,7 +762,7 @@ dict for {net -} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file build/eco/final/congestion.rpt
-detailed_route -output_drc build/eco/final/drc.rpt -verbose 1
+incremental_detailed_route build/eco/final/route.log -output_drc build/eco/final/drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }

@@ -8,6 +8,7 @@ source flow/constraints.tcl
 # cuts only its setup here.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 source flow/rc.tcl
+source flow/incremental_route.tcl
 set_thread_count 8
 
 set block [ord::get_db_block]
@@ -160,7 +161,7 @@ puts "fix: $changed cells added, resized or moved, [dict size $touched] nets rer
 
 # ROUTING OF TOUCHED NETS
 global_route -end_incremental -resistance_aware -congestion_report_file build/zpe/fix/congestion.rpt
-detailed_route -output_drc build/zpe/fix/drc.rpt -verbose 1
+incremental_detailed_route build/zpe/fix/route.log -output_drc build/zpe/fix/drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "fix: some nets are not routed"
 }

@@ -1,0 +1,46 @@
+# Detailed route of a routed database after an edit (the last-repair stage
+# and the ECO stage).
+#
+# On this design the router stopped with DRT-1231, a pin without an access
+# point, when it ran again on a routed database: the pin was on a net that
+# nothing had touched (the D pin of a host data FIFO register, in a trial
+# that resumed pass C's route). The error reaches Tcl as its id alone, so
+# each attempt's messages are also written to LOG.N, and the pin is read
+# from there. That net's wires are destroyed and the router runs again, at
+# most five times; any other error, or a message this script cannot parse,
+# stops the stage.
+proc incremental_detailed_route {log args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set attempt_log $log.$attempt
+    if {![catch {tee -file $attempt_log [concat detailed_route $args]} message]} {
+      return
+    }
+    if {$message ne "DRT-1231" || $attempt > 5} {
+      error $message
+    }
+    set handle [open $attempt_log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error "incremental_detailed_route: DRT-1231 without a pin name in $attempt_log"
+    }
+    # The router prints the flat names with their brackets escaped.
+    set pin [string map {\\ {}} $pin]
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "incremental_detailed_route: no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "incremental_detailed_route: no net on pin $pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "incremental_detailed_route: attempt $attempt stopped at $pin without access point;\
+      the wires of [$net getName] are destroyed and the router runs again"
+  }
+}

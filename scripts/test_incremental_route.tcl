@@ -1,0 +1,50 @@
+# Test of flow/incremental_route.tcl on a one-flop block, with the router
+# replaced by a stand-in that stops as the real one did (DRT-1231 on an
+# escaped flat pin name) on its first call and passes on its second.
+# Then a stand-in that stops with an unparsable message must stop the proc.
+# Run by 'make test-incremental-route'; prints PASS or stops with an error.
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+source flow/incremental_route.tcl
+
+set db [ord::get_db]
+set chip [odb::dbChip_create $db [$db getTech]]
+set block [odb::dbBlock_create $chip top]
+set inst [odb::dbInst_create $block [$db findMaster DFFHQNx1_ASAP7_75t_R] {u_fifo.storage[3][563]$_DFF_P_}]
+set net [odb::dbNet_create $block n_d]
+[$inst findITerm D] connect $net
+set wire [odb::dbWire_create $net]
+set log [file join $::env(TEST_DIR) route.log]
+
+set ::calls 0
+proc detailed_route {args} {
+  incr ::calls
+  if {$::calls == 1} {
+    utl::error DRT 1231 {Pin u_fifo.storage\[3\]\[563\]$_DFF_P_/D does not have access point}
+  }
+}
+incremental_detailed_route $log -verbose 1
+if {$::calls != 2} {
+  error "test: the router ran $::calls times, expected 2"
+}
+if {[$net getWire] ne "NULL"} {
+  error "test: the wires of n_d were not destroyed"
+}
+
+proc detailed_route {args} {
+  utl::error DRT 1231 {Pin somewhere without a name}
+}
+if {![catch {incremental_detailed_route $log -verbose 1} message]} {
+  error "test: an unparsable DRT-1231 message did not stop the route"
+}
+puts "stopped as expected: $message"
+
+proc detailed_route {args} {
+  utl::error DRT 9999 {another error}
+}
+if {![catch {incremental_detailed_route $log -verbose 1} message] || $message ne "DRT-9999"} {
+  error "test: another router error did not stop the route"
+}
+puts "stopped as expected: $message"
+puts "test-incremental-route: PASS"
