@@ -96,7 +96,7 @@ $(BUILD)/fix/inputs.sha: $(BUILD)/route/zpe.odb $(FIX_PARASITICS) FORCE
 	  flow/fix.tcl flow/incremental_route.tcl $(BACKEND_COMMON)
 
 $(BUILD)/fix/zpe.odb: $(BUILD)/fix/inputs.sha
-	$(TIMED) $(OPENROAD) -threads 8 flow/fix.tcl 2>&1 | tee $(@D)/log.txt
+	$(TIMED) $(OPENROAD) -threads 12 flow/fix.tcl 2>&1 | tee $(@D)/log.txt
 
 fix: $(BUILD)/fix/zpe.odb
 

@@ -9,7 +9,8 @@ source flow/constraints.tcl
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 source flow/rc.tcl
 source flow/incremental_route.tcl
-set_thread_count 8
+# Twelve threads, as the detailed route stage.
+set_thread_count 12
 
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* DHL*}
