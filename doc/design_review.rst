@@ -538,6 +538,22 @@ tree is in C2.
      - Open. Judge the new grid with sign-off's ir and drc on the next routed
        database, and set the activity and the allowance again from that run.
      - Sign-off ir and drc on the next full pass. make ir on each placement.
+   * - C6
+     - The stacked 42 um macros now stand 0.144 um apart (record r37).
+       The floorplan check accepted a macro only flush with the core edge or
+       exactly on top of another, so it failed on the three upper macros and
+       every CI run would have failed. We worked the other cases through on
+       the floorplan and grid stages of the change: the pin-to-obstruction
+       gap is 0.192 um against the 72 nm wide-metal rule, check_power_grid
+       finds every VDD and VSS shape connected with the same 228 and 192
+       feed points, the gap holds no row, tap or strap, rd_out[0] stays on
+       an M4 track, and the register files (96 nm) stay clear abutted.
+     - medium
+     - The check accepts a macro stacked at most one row above another. A
+       copy with a 0.3 um gap fails it. IR and a new route have not run on
+       the change.
+     - make check-floorplan. Sign-off routing, drc and ir on the next full
+       pass.
 
 Plan changes
 ============

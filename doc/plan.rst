@@ -1072,7 +1072,14 @@ ambiguous, lies outside the core or overlaps another.
   macros stacked (8.4 um). With four channels that is
   99.2 + 4 x 12 = 147.2 um, leaving 93.2 um. It runs from x = 93.76 to
   240.94 um.
-* Corridor: 205.2 - 42 - 84 = 79.2 um high along the whole macro field.
+* Stacks of 42 um macros: the upper macro stands 0.144 um above the lower
+  one (the pin grid above the next row boundary), so these stacks are
+  84.144 um tall. Abutted, its lowest pin (rd_out[0], 48 nm above its edge
+  on M4) would be closer to the lower macro's M4 obstruction than the 72 nm
+  wide-metal spacing allows. The register files' lowest pins stand 96 nm
+  above their edge, so they stay abutted.
+* Corridor: 205.2 - 42 - 84 = 79.2 um high along the whole macro field
+  (79.056 um over the two stacks).
 
 The zone depth, the channel width and the band positions are those of
 flow/floorplan.tcl, which centres each band and rounds its start down to

@@ -117,7 +117,14 @@ set x [expr {$right + $channel}]
 set x [place u_summary_0.u_macro fakeram_256x128 $x $core_bottom R0]
 set x [place u_summary_1.u_macro fakeram_256x128 $x $core_bottom MY]
 set x [expr {$x + $channel}]
-set upper [expr {$core_bottom + [height_of fakeram7_256x34]}]
+# Stacked macros stand one row apart, not abutted. The upper macro's lowest
+# pin sits 48 nm above its edge on M4, inside the 72 nm wide-metal spacing
+# to the lower macro's obstruction (three router markers, record r37).
+proc stacked_above {master} {
+  global core_bottom row_height
+  return [expr {$core_bottom + ceil([height_of $master] / $row_height - 1e-9) * $row_height}]
+}
+set upper [stacked_above fakeram7_256x34]
 place u_leaf_tag_0.u_macro fakeram7_256x34 $x $core_bottom R0
 set x [place u_leaf_tag_1.u_macro fakeram7_256x34 $x $upper R0]
 place u_leaf_tag_2.u_macro fakeram7_256x34 $x $core_bottom MY
@@ -130,7 +137,7 @@ set pattern_right $x
 set pattern_top [expr {$core_bottom + [height_of fakeram_256x128]}]
 set x [expr {$x + $channel}]
 place u_pattern_tag_0.u_macro fakeram7_256x32 $x $core_bottom R0
-place u_pattern_tag_1.u_macro fakeram7_256x32 $x [expr {$core_bottom + [height_of fakeram7_256x32]}] R0
+place u_pattern_tag_1.u_macro fakeram7_256x32 $x [stacked_above fakeram7_256x32] R0
 
 # Every macro must now be placed, inside the core, on the grid and clear
 # of the others.

@@ -383,6 +383,28 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - not reported
      - 46.6 GiB (GNU time)
      - r36_pass_c_detailed_route.rst
+   * - pass C, detailed route resumed on r36's routed database
+     - as above
+     - stopped in the first iteration with DRT-1231
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - not reached
+     - not reported
+     - about 30 GB at 10% of the first iteration
+     - r37_pass_c_route_converges.rst
+   * - pass C, full detailed route on 12 threads
+     - 1f282fa, flow of 15cf43f
+     - detailed route, 49 iterations
+     - -152 on the global routes
+     - -16.0 on the global routes
+     - -42 on the global routes
+     - 0
+     - 3 router violations (M4 spacing at the stacked macros)
+     - not reported
+     - 46.7 GiB (GNU time), about 17 GB of swap in use
+     - r37_pass_c_route_converges.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst,
 the early IR look on the frozen placement in r16_early_ir_look.rst, and the

@@ -37,9 +37,11 @@ check [expr {[$core dx] == [[$floorplan getCoreArea] dx] && [$core dy] == [[$flo
   "placed core equals the floorplan's"
 
 # MACROS
-# Every macro is R0 or MY, flush with the top or bottom of the core, outside
-# the 45 um port zones, and no standard cell lies within 2 um of it.
+# Every macro is R0 or MY, flush with the top or bottom of the core or
+# stacked at most one row above another, outside the 45 um port zones, and
+# no standard cell lies within 2 um of it.
 set zone [expr {round(45.0 * $dbu)}]
+set row [expr {round(0.27 * $dbu)}]
 set halo [expr {round(2.0 * $dbu) - 1}]
 set macros {}
 foreach inst [$block getInsts] {
@@ -57,13 +59,14 @@ foreach inst $macros {
   set flush [expr {[$box yMax] == [$core yMax] || [$box yMin] == [$core yMin]}]
   foreach other $macros {
     set under [$other getBBox]
-    if {[$under yMax] == [$box yMin] && [$under xMin] < [$box xMax] && [$box xMin] < [$under xMax]} { set flush 1 }
+    set gap [expr {[$box yMin] - [$under yMax]}]
+    if {$other ne $inst && $gap >= 0 && $gap <= $row && [$under xMin] < [$box xMax] && [$box xMin] < [$under xMax]} { set flush 1 }
   }
   if {!$flush} { lappend not_flush [$inst getName] }
   if {[$box xMin] < [$core xMin] + $zone || [$box xMax] > [$core xMax] - $zone} { lappend in_zone [$inst getName] }
 }
 check [expr {[llength $bad_orientation] == 0}] "macro orientation R0 or MY $bad_orientation"
-check [expr {[llength $not_flush] == 0}] "macros flush with the core edge or stacked on one that is $not_flush"
+check [expr {[llength $not_flush] == 0}] "macros flush with the core edge or stacked within a row of one that is $not_flush"
 check [expr {[llength $in_zone] == 0}] "no macro in the west or east zone $in_zone"
 
 set intruders 0

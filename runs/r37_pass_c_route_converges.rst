@@ -1,0 +1,103 @@
+Pass C: the detailed route converges to three markers
+=====================================================
+
+Pass C (RTL 1f282fa, global route of record r35) was routed again with the
+router's own iteration limit, on 12 threads with the machine to itself
+(flow of 15cf43f). The route ends with three violations after 49
+iterations, all of them M4 spacing between a stacked macro pair.
+
+Resuming the first iteration's route
+------------------------------------
+
+We first tried to save the first iteration's 52 minutes by running the
+router again on record r36's routed database (fillers removed, guides read
+again). The router then treats every net as already routed, and the first
+three iterations only check. That check was slower than routing: 10% of
+the first iteration took 7 min 47 s (3 min 42 s when routing from scratch),
+and the router stopped there with::
+
+    [ERROR DRT-1231] Pin u_dram_port.u_host_data_fifo.storage\[3\]\[563\]$_DFF_P_/D does not have access point
+
+on a net that nothing had touched. The last-repair and ECO stages run the
+router on a routed database in just this way, so both now go through
+flow/incremental_route.tcl. It reads the pin from the router's message,
+destroys that net's wires and runs the router again, at most five times,
+and stops on any other error or on a message it cannot parse.
+``make test-incremental-route`` (part of ``make ci``) drives it with a
+stand-in router on a one-flop block. A copy that skips the wire removal
+fails the test.
+
+Full route
+----------
+
+The first iteration gave the same 56,536 violations on 12 threads as on 8
+(record r36), in 52 minutes instead of 81. The first three iterations
+reroute every net, and from the fourth only the workers with markers run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - elapsed
+   * - 0
+     - 56,536
+     - 52 min 25 s
+   * - 1
+     - 8,410
+     - 1 h 32 min
+   * - 2
+     - 5,348
+     - 1 h 4 min
+   * - 3
+     - 133
+     - 31 min 20 s
+   * - 4
+     - 7
+     - 3 min 53 s
+   * - 5 and 6
+     - 5
+     - about 1.5 min each
+   * - 7 to 48
+     - 3
+     - 10 s to 1.8 min each
+
+The router ran 4 h 29 min (44.5 CPU hours). The stage took 16,436 s with
+fillers and writing, and GNU time's peak was 48,962,996 kB (46.7 GiB).
+About 17 GB of swap was in use at the samples taken during the second
+iteration. The 16 GB swap file of the machine would have left about 1 GB,
+so a second 16 GB swap file was added for the run. The route stage now
+states that need and stops when memory and swap together are short of
+68 GB.
+
+The detailed wires total 1,870,333 um (M2 233,960, M3 455,374, M4
+438,389, M5 218,684, M6 366,023, M7 157,900) with 1,881,256 vias.
+
+The three markers
+-----------------
+
+::
+
+    Metal Spacing  inst u_leaf_tag_2.u_macro  net u_leaf_tag_3.rdata[0]    (175.118, 44.160) - (175.142, 44.208) on M4
+    Metal Spacing  inst u_leaf_tag_0.u_macro  net u_leaf_tag_1.rdata[0]    (157.282, 44.160) - (157.306, 44.208) on M4
+    Metal Spacing  inst u_pattern_tag_0.u_macro  net u_pattern_tag_1.rdata[0]  (232.582, 44.160) - (232.606, 44.208) on M4
+
+Each lies between the two macros of a stack, in the 48 nm from the lower
+macro's top edge to the upper macro's rd_out[0] pin. The lower macro's M4
+obstruction covers the whole macro, so the wide-metal spacing of the tech
+LEF (72 nm) applies, and no wiring can mend it. The register-file stack,
+whose lowest pins stand 96 nm above their edge, gave none. The
+floorplan now places the upper macro of each 42 um stack on the first row
+boundary above the lower one, which place_macro puts on the pin grid at
+44.304 um (0.192 um from pin to obstruction). A review of that change found
+the floorplan check rejecting it (design review row C6). The check now
+accepts a macro stacked at most one row above another, and a copy with a
+0.3 um gap fails it. The change has run through the floorplan and grid
+stages only. Pass C keeps the abutted stacks and its three markers.
+
+Not yet run on this route
+-------------------------
+
+At the time of this record, sign-off's timing of the routed database (the
+first step of the last-repair stage) was running. The last repair itself,
+the finishing stage and sign-off's routing, drc and lvs groups had not run.
