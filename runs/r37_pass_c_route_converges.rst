@@ -95,9 +95,47 @@ accepts a macro stacked at most one row above another, and a copy with a
 0.3 um gap fails it. The change has run through the floorplan and grid
 stages only. Pass C keeps the abutted stacks and its three markers.
 
+Sign-off timing of the routed database
+--------------------------------------
+
+The last-repair stage first runs
+``signoff run signoff/zpe.toml -j 4 --only slack -D stage=route`` on the
+routed database, with sign-off's own extraction (about 28 minutes). Before any
+repair on routed parasitics it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - converged route
+     - after the first iteration (record r36)
+   * - setup, func, SS
+     - -242.71 ps, 2,567 of 76,670 endpoints, -102.22 ns
+     - -248.98 ps, 2,322 endpoints, -86.81 ns
+   * - output setup, func, SS
+     - -174.2 ps at ``s2m_drs_data[270]``, 101 endpoints
+     - -182.63 ps, 98 endpoints
+   * - hold, func and shift, FF
+     - -52.3 ps at ``u_pipeline.u_pattern.held_data[260]/SI``, 29 endpoints,
+       -0.29 ns
+     - -55.26 ps, 25 endpoints
+   * - slew, func, SS
+     - 584 pins over 320 ps, worst 11.57 ns at ``_168679_/A``
+     - 528 pins, worst 11.47 ns
+   * - capacitance, func, SS
+     - 2 pins over
+     - 1 pin
+
+The worst setup path is the same host data FIFO read select into the head
+register as in record r36, and the next four run from the pattern buffer's
+retire_after into the pattern-tag write data. The 11.57 ns slew is
+therefore not a short of the unfinished route, as record r36 supposed, but
+a net that no repair has yet buffered; it has not been traced further.
+
 Not yet run on this route
 -------------------------
 
-At the time of this record, sign-off's timing of the routed database (the
-first step of the last-repair stage) was running. The last repair itself,
-the finishing stage and sign-off's routing, drc and lvs groups had not run.
+At the time of this record the last-repair stage was repairing this
+database. Its incremental route, the finishing stage after it and
+sign-off's routing, drc and lvs groups had not run. The finishing stage
+without repair (``FIX_REPAIR=0``) wrote the GDS drawn in runs/zpe_route.png.

@@ -6,31 +6,31 @@ The block is built flat in ASAP7 at 1.0625 GHz (941 ps) with 21 SRAM macros. The
 
 ![routed layout](runs/zpe_route.png)
 
-The picture is pass C's GDS after the detailed router's first iteration (RTL 1f282fa, flow of 6bff3a2, record r36, drawn by scripts/gds_picture.py as `make pictures` does), M2 to M7 only: M2 blue, M3 red, M4 green, M5 yellow, M6 magenta and M7 cyan. The eight leaf-data macros sit in the north band, the summary, pattern and tag macros and the register files in the south band; the resistance-aware global route puts the long nets on M6 and M7 over the middle of the die. The route still has 56,536 router violations. The global route's demand on M4 and M6 of an earlier pass is drawn in [runs/zpe_route_demand_m4.png](runs/zpe_route_demand_m4.png) and [runs/zpe_route_demand_m6.png](runs/zpe_route_demand_m6.png), and pass C's router markers in [runs/zpe_route_markers.png](runs/zpe_route_markers.png).
+The picture is pass C's GDS after its converged detailed route, before the last repair (RTL 1f282fa, flow of 15cf43f, record r37, drawn by scripts/gds_picture.py as `make pictures` does), M2 to M7 only: M2 blue, M3 red, M4 green, M5 yellow, M6 magenta and M7 cyan. The eight leaf-data macros sit in the north band, the summary, pattern and tag macros and the register files in the south band; the resistance-aware global route puts the long nets on M6 and M7 over the middle of the die. The route ends with 3 router violations. The global route's demand on M4 and M6 of an earlier pass is drawn in [runs/zpe_route_demand_m4.png](runs/zpe_route_demand_m4.png) and [runs/zpe_route_demand_m6.png](runs/zpe_route_demand_m6.png), and the router's markers after its first iteration in [runs/zpe_route_markers.png](runs/zpe_route_markers.png).
 
 ## Status
 
-Not signed off, and release 1.0 is not declared. The current design (RTL 1f282fa) has a routed database only after the detailed router's first iteration (pass C, record r36), with 56,536 router violations left; no whole `signoff run` has judged it. The last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
+Not signed off, and release 1.0 is not declared. The current design (RTL 1f282fa) has a converged detailed route (pass C, record r37) with 3 router violations left, whose cause is fixed in the floorplan of 1c9d8dd but not yet routed; no whole `signoff run` has judged it, and its last-repair stage had not finished when these figures were taken. The last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
 
 What is closed: the specification and review table (doc/design_review.rst, with the review of this round's closure changes), the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, the early sign-off run on the placement, sign-off's IR drop, grid, macro and placement checks on pass C's routed database, the register comparison with the RTL, the crossings check, idle power with the LVT tree (5.8%), the late change's specification and bench (runs/r30_late_change_and_eco_stage.rst) and its placed ECO trial, and, on the first full pass's final netlist, the gate-level bench, equivalence with the synthesized netlist, power, the scan shift through all 12 chains and the four-state reset run.
 
 What is open, each with its figures in `signoff/pending`:
 
-- Detailed routing. Pass C's route leaves 56,536 violations after the router's first iteration (81 minutes, 47.4 GB, so the 48 GB machine runs with swap), as many as the first full pass (57,103). Its markers cover the whole cell area, densest between the macro bands west of centre (runs/zpe_route_markers.png). A route with the router's own iteration limit was stopped in its second iteration for time, so convergence is not known (runs/r36_pass_c_detailed_route.rst). The detailed router needs about 47 GB: `make route` says so and stops when memory and swap together are short of 52 GB.
-- Setup. The global route's loss was data wires routed round the congested south band: the worst paths' nets came out 1.46 times their bounding boxes, which added about 190 ps. With a resistance-aware global route the tree of pass B (-104.52 ps) reads -99.01 ps on the global routes before repair, against -439.46 ps before; its setup repair reaches -70.21 ps, and the incremental route after it ends at -152.24 ps, because repaired nets are routed round again (runs/r35_resistance_aware_route.rst). At sign-off, pass C after the router's first iteration and without the last repair reads -248.98 ps (worst: the host data FIFO's read select into the head register) and hold -55.26 ps on 25 endpoints (runs/r36_pass_c_detailed_route.rst). The last-repair stage, whose incremental route is now resistance-aware too, has not run.
-- Electrical: 528 pins over the slew limit at SS on pass C before the last repair. Clock slew and port-register skew, DRC, LVS and the record row wait for a converged route.
+- Detailed routing. Pass C's route converges in 49 iterations (56,536, 8,410, 5,348, 133, 7, then 3 violations; 4 h 29 min on 12 threads) to 3 M4 spacing markers, one in each abutted stack of 42 um macros, where the upper macro's lowest pin stands 48 nm from the lower macro's obstruction (72 nm rule). The floorplan now leaves a row between stacked macros (1c9d8dd, reviewed in doc/design_review.rst row C6), which has run through the floorplan and grid stages but not through a route. The router peaks at 46.7 GiB resident with about 17 GB of swap in use, so a 48 GB machine needs at least 20 GB of swap: `make route` says so and stops below 68 GB of memory and swap (runs/r37_pass_c_route_converges.rst). Sign-off's routing, drc and lvs groups have not judged the converged route.
+- Setup. At sign-off, pass C's converged route before the last repair reads -242.71 ps (2,567 endpoints, -102.22 ns; worst the host data FIFO's read select into the head register, then the pattern buffer's retire_after into the pattern-tag write data), output setup -174.2 ps and hold -52.3 ps on 29 endpoints (record r37). The last-repair stage, which repairs setup, hold, slew and capacitance on these parasitics and routes the repaired nets again, was running at landing. The global route's earlier loss was data wires routed round the congested south band, fixed by a resistance-aware global route (-439.46 to -99.01 ps before repair on pass B's tree; -152.24 ps after its repair and incremental route, runs/r35_resistance_aware_route.rst).
+- Electrical: 584 pins over the slew limit at SS and 2 over their capacitance limit on pass C's converged route before the last repair. Clock slew and port-register skew, DRC, LVS and the record row wait for sign-off on the repaired route.
 - Mutants: 25 of 30 against 26 (control 20 of 20). The bench now checks that no output changes while the block is idle, but the five survivors change only the payload of a DRAM command that is not valid, or no output, or need more events than the bench's time budget (runs/r34_mutant_tests.rst).
-- The late change: its ECO stage on the placed frozen database keeps 99.15% of the frozen cells in place, adds the 148 new flops into the chains, reads -6.48 ps (+1.23 ps on the new paths) and passes sign-off's bench, rtl, equiv, frozen, placement and goals (runs/r33_eco_new_registers.rst); its routed start, GDS, hand-off views and sign-off timing wait for a converged frozen route. The view targets for both databases (`make views`, `make eco-views`) were tried on stand-ins only (doc/integration.rst).
+- The late change: its ECO stage on the placed frozen database keeps 99.15% of the frozen cells in place, adds the 148 new flops into the chains, reads -6.48 ps (+1.23 ps on the new paths) and passes sign-off's bench, rtl, equiv, frozen, placement and goals (runs/r33_eco_new_registers.rst); its routed start, GDS, hand-off views and sign-off timing wait for the repaired frozen route. The view targets for both databases (`make views`, `make eco-views`) were tried on stand-ins only (doc/integration.rst).
 
 ## Targets and results
 
-Figures in the table come from runs in scratch clones at the commits named; each run has its record under runs/. The whole `signoff run` figures come from the first full pass of 96396ab (record r19), the only routed database.
+Figures in the table come from runs in scratch clones at the commits named; each run has its record under runs/. The whole `signoff run` figures come from the first full pass of 96396ab (record r19); pass C's converged route (record r37) has been judged by sign-off's timing group only.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| clock (clk) | 941 ps at SS, 0.63 V, 100 C | -40.33 ps placed; -104.52 ps after the tree; on the resistance-aware global routes -99.01 ps before repair and -152.24 ps after repair and its incremental route; -248.98 ps at sign-off on pass C after the router's first iteration, without the last repair (-738 ps at the same point of the first full pass) | pass B at 1f282fa (runs/r32_integrated_passes.rst); r35; pass C (runs/r36_pass_c_detailed_route.rst, 1f282fa, flow of 6bff3a2); r19 at 96396ab |
-| hold | 10 ps uncertainty at FF | -54.18 ps after the tree (TNS -0.20 ns) with the kit's hold cells; -41.85 ps on the resistance-aware global routes (hold repair there is off); -55.26 ps at sign-off on pass C in func and shift, 25 endpoints (-137 and -192 ps on the first full pass) | pass B at 1f282fa; r35; r36; r19 at 96396ab |
-| routing | M1 to M7 for signals | global route without overflow at 0.15 on M4 to M7, resistance-aware (r35); detailed route after the first iteration: 56,536 violations, 47.4 GB (pass C); 57,103 on the first full pass | runs/r36_pass_c_detailed_route.rst (1f282fa, flow of 6bff3a2); r19 at 96396ab |
+| clock (clk) | 941 ps at SS, 0.63 V, 100 C | -40.33 ps placed; -104.52 ps after the tree; on the resistance-aware global routes -99.01 ps before repair and -152.24 ps after repair and its incremental route; -242.71 ps at sign-off on pass C's converged route, without the last repair (-248.98 ps after the router's first iteration; -738 ps on the first full pass) | pass B at 1f282fa (runs/r32_integrated_passes.rst); r35; pass C (runs/r37_pass_c_route_converges.rst, 1f282fa, flow of 15cf43f); r19 at 96396ab |
+| hold | 10 ps uncertainty at FF | -54.18 ps after the tree (TNS -0.20 ns) with the kit's hold cells; -41.85 ps on the resistance-aware global routes (hold repair there is off); -52.3 ps at sign-off on pass C's converged route in func and shift, 29 endpoints (-137 and -192 ps on the first full pass) | pass B at 1f282fa; r35; r37; r19 at 96396ab |
+| routing | M1 to M7 for signals | global route without overflow at 0.15 on M4 to M7, resistance-aware (r35); detailed route converged in 49 iterations to 3 violations (M4 spacing at the abutted macro stacks), 46.7 GiB and about 17 GB of swap (pass C); 57,103 after the first iteration of the first full pass | runs/r37_pass_c_route_converges.rst (1f282fa, flow of 15cf43f); r19 at 96396ab |
 | sustained throughput | 68.0 GB/s | 68.01 GB/s | bench `+test=workload`, `make ci` at 53bc878 |
 | elided read latency | 7 cycles | 7 cycles worst, 6 best | every bench run with elided reads |
 | cells | about 50,000 planned, 150,000 size bar | 100,099 logic cells (17,841 um2) at TRACKER_ENTRIES 8 | synthesis of pass B at 1f282fa |
