@@ -132,10 +132,28 @@ retire_after into the pattern-tag write data. The 11.57 ns slew is
 therefore not a short of the unfinished route, as record r36 supposed, but
 a net that no repair has yet buffered; it has not been traced further.
 
+Last repair on the routed parasitics
+------------------------------------
+
+The last-repair stage read sign-off's SS and FF parasitics and repaired on
+them (log of build/zpe/fix)::
+
+    setup repair    WNS -239.252 ps -> -114.774 ps, TNS -82.41 ns -> -15.87 ns,
+                    2,164 -> 1,090 endpoints (1,542 resized, 22 cloned, 53 pin swaps)
+    hold repair     8,197 endpoints below the 15 ps margin; 2,840 hold buffers
+                    to the 2% cap (RSZ-0060), worst -38.13 ps at u_host_in.a_rwd[111]/D
+                    unchanged from the first to the last buffer
+    touched         4,161 cells added, resized or moved, 8,397 nets to route again
+
+The setup figure is the repair's own estimate on the repaired nets. The
+hold repair spent its whole cap without moving the worst endpoint, so the
+buffers went to other endpoints while the worst one, behind a host input
+register, stayed. These figures come before the incremental route.
+
 Not yet run on this route
 -------------------------
 
-At the time of this record the last-repair stage was repairing this
-database. Its incremental route, the finishing stage after it and
-sign-off's routing, drc and lvs groups had not run. The finishing stage
+At the time of this record the last-repair stage was routing the repaired
+nets again. That route had not finished, and the finishing stage after it
+and sign-off's routing, drc and lvs groups had not run. The finishing stage
 without repair (``FIX_REPAIR=0``) wrote the GDS drawn in runs/zpe_route.png.
