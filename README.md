@@ -51,7 +51,7 @@ The test command, which CI runs on every change:
 
     make ci
 
-It runs `signoff run signoff/zpe.toml --only lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placement, and the floorplan and scan check. It took 34 minutes on a clean checkout of c0c75f7 with an empty HOME (4 passed, 0 failed; mutants open at 25 of 30 as in signoff/pending; the placement there read -40.33 ps, the same as pass B of record r32). Later commits change only records, the README and signoff/pending.
+It runs `signoff run signoff/zpe.toml --only lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placement, and the floorplan and scan check. It took 34 minutes on a clean checkout of c0c75f7 with an empty HOME (4 passed, 0 failed; mutants open at 25 of 30 as in signoff/pending; the placement there read -40.33 ps, the same as pass B of record r32). Later commits add `make test-incremental-route` to it and change the floorplan (stacked macros one row apart, record r37); a clean-checkout run of fb0a4e7 had reached placement and had not finished at landing, so `make ci` is not yet shown to pass on the current commit.
 
 Other targets: `make synth floorplan pdn scan place cts grt route fix final views` (each stage saves its database under `build/zpe/<stage>/` and is redone only when the content of its inputs changes), `make model` (the Murphi models, outside CI), `make pictures`, `make route-pictures` (the global route's demand maps), `make drc-picture` (the detailed router's markers), `make views` and `make eco-views` (the hand-off views of the frozen and the ECO database), and `make signoff` (the whole flow to GDS, the late change, every sign-off check and the project's own checks; hours).
 
