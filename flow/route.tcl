@@ -9,14 +9,93 @@ set_thread_count 12
 # DETAILED ROUTE
 # Signals stay on M2 to M7, as in the global route.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set iterations {}
-if {$::env(ROUTE_END_ITERATION) ne ""} {
-  set iterations [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
+detailed_route -single_step_dr -output_drc build/zpe/route/drc.rpt -drc_report_iter_step 4 \
+  -verbose 1
+
+# The router keeps the rule checker of every worker in a batch of up to 1,024
+# until the batch ends, and each checker covers a 2 um border around its
+# worker. On 7-gcell workers (3.78 um) a batch held most of the die four times
+# over, 47 GB in all (record r37). The first three iterations, which reroute
+# every net, therefore run on 14-gcell workers: one batch per quarter of the
+# die, with half the overlap. The later iterations are the router's own table
+# (costs of 8 for a shape and 32 for a marker), and the route ends at the
+# first iteration without violations.
+set iterations {
+  {14 0 3 8 0 8 0.950 1 1}
+  {14 -2 3 8 8 8 0.950 1 1}
+  {14 -5 3 8 8 8 0.950 1 1}
+  {7 0 8 8 32 16 0.950 0 0}
+  {7 -1 8 8 32 16 0.950 0 0}
+  {7 -2 8 8 32 16 0.950 0 0}
+  {7 -3 8 8 32 16 0.950 0 0}
+  {7 -4 8 8 32 16 0.950 0 0}
+  {7 -5 8 8 32 16 0.950 0 0}
+  {7 -6 8 8 32 16 0.950 0 0}
+  {7 0 8 16 32 24 0.950 0 0}
+  {7 -1 8 16 32 24 0.950 0 0}
+  {7 -2 8 16 32 24 0.950 0 0}
+  {7 -3 8 16 32 24 0.950 0 0}
+  {7 -4 8 16 32 24 0.950 0 0}
+  {7 -5 8 16 32 32 0.950 0 0}
+  {7 -6 8 16 32 32 0.950 0 0}
+  {7 -3 8 8 32 32 0.950 1 0}
+  {7 0 8 32 32 32 0.950 0 0}
+  {7 -1 8 32 32 32 0.950 0 0}
+  {7 -2 8 32 32 80 0.950 0 0}
+  {7 -3 8 32 32 80 0.950 0 0}
+  {7 -4 8 32 32 80 0.950 0 0}
+  {7 -5 8 8 32 80 0.950 2 0}
+  {7 -6 8 32 32 80 0.950 0 0}
+  {5 -2 8 8 32 80 0.950 1 0}
+  {7 0 8 64 64 80 0.950 0 0}
+  {7 -1 8 64 64 80 0.950 0 0}
+  {7 -2 8 64 64 80 0.950 0 0}
+  {7 -3 8 64 64 80 0.950 0 0}
+  {7 -4 8 8 32 400 0.950 2 0}
+  {7 -5 8 64 64 400 0.950 0 0}
+  {7 -6 8 64 64 400 0.950 0 0}
+  {3 -1 8 8 32 400 0.950 1 0}
+  {7 0 8 128 128 400 0.950 0 0}
+  {7 -1 8 128 128 400 0.950 0 0}
+  {7 -2 8 128 128 400 0.950 0 0}
+  {7 -3 8 8 32 400 0.950 2 0}
+  {7 -4 8 128 128 400 0.950 0 0}
+  {7 -5 8 128 128 400 0.950 0 0}
+  {7 -6 8 128 128 800 0.990 0 0}
+  {3 -2 8 8 32 800 0.990 1 0}
+  {7 0 16 128 128 800 0.990 0 0}
+  {7 -1 16 128 128 800 0.990 0 0}
+  {7 -2 16 8 32 800 0.990 2 0}
+  {7 -3 16 128 128 800 0.990 0 0}
+  {7 -4 16 128 128 800 0.990 0 0}
+  {7 -5 16 128 128 800 0.990 0 0}
+  {7 -6 16 128 128 800 0.990 0 0}
+  {3 0 8 8 32 800 0.990 1 0}
+  {7 0 32 256 256 800 0.999 0 0}
+  {7 -1 32 8 32 800 0.999 2 0}
+  {7 -2 32 256 256 800 0.999 0 0}
+  {7 -3 32 256 256 800 0.999 0 0}
+  {7 -4 32 256 256 800 0.999 0 0}
+  {7 -5 32 256 256 800 0.999 0 0}
+  {7 -6 32 256 256 800 0.999 0 0}
+  {3 -1 8 8 32 800 0.999 1 0}
+  {7 0 64 8 32 800 0.999 2 0}
+  {7 -1 64 512 512 800 0.999 0 0}
+  {7 -2 64 512 512 800 0.999 0 0}
+  {7 -3 64 512 512 800 0.999 0 0}
+  {7 -4 64 512 512 800 0.999 0 0}
+  {7 -5 64 512 512 800 0.999 0 0}
+  {7 -6 64 512 512 800 0.999 0 0}
 }
-# Every fourth iteration also writes its markers beside drc.rpt, so that a
-# route stopped for time still shows where it stood.
-detailed_route -output_drc build/zpe/route/drc.rpt -drc_report_iter_step 4 \
-  -verbose 1 {*}$iterations
+set last_iteration [llength $iterations]
+if {$::env(ROUTE_END_ITERATION) ne ""} {
+  set last_iteration [expr {$::env(ROUTE_END_ITERATION) + 1}]
+}
+foreach step [lrange $iterations 0 [expr {$last_iteration - 1}]] {
+  drt::step_dr {*}$step
+  if {[drt::detailed_route_num_drvs] == 0} break
+}
+drt::step_end
 if {![design_is_routed]} {
   error "route: some nets are not routed"
 }
