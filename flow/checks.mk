@@ -58,14 +58,15 @@ check-scan-shift: $(CHECKS)/scan_shift/scan_shift_sim $(CHECK_CHAINS)
 # Icarus can't index the outer dimension of a packed array inside a loop,
 # which the RTL does, so it simulates the RTL as Yosys reads it. After proc
 # an unknown condition drives a mux, which propagates X where Icarus would
-# have taken the else branch. RESET_SIM_RTL names another copy of the RTL,
-# for a trial of the check.
+# have taken the else branch. The RTL's assertions are left out, as in
+# synthesis, since Yosys can't read some of them. RESET_SIM_RTL names another
+# copy of the RTL, for a trial of the check.
 RESET_SIM_RTL ?= rtl
 
 check-reset-sim: scripts/reset_x_sim.sv
 	@mkdir -p $(CHECKS)/reset_sim
 	yosys -q -l $(CHECKS)/reset_sim/yosys.txt -p "read_verilog -lib $(wildcard $(RESET_SIM_RTL)/macros/*.v); \
-	  read_slang $(sort $(wildcard $(RESET_SIM_RTL)/pkg/*.sv)) $(sort $(wildcard $(RESET_SIM_RTL)/*.sv)) --top zpe; \
+	  read_slang --ignore-assertions $(sort $(wildcard $(RESET_SIM_RTL)/pkg/*.sv)) $(sort $(wildcard $(RESET_SIM_RTL)/*.sv)) --top zpe; \
 	  proc; opt_clean; write_verilog -noattr $(CHECKS)/reset_sim/zpe_rtl.v"
 	iverilog -g2012 -gno-assertions -o $(CHECKS)/reset_sim/reset_x_sim.vvp -s reset_x_sim \
 	  $(wildcard $(RESET_SIM_RTL)/macros/*.v) $(CHECKS)/reset_sim/zpe_rtl.v $$(yosys-config --datdir)/simlib.v $< \
