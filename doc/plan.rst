@@ -741,12 +741,16 @@ pipeline gate is closed by idle cycle 40 in every case.
 Assertions in the top-level module check every row of the table in each
 bench run: after the stated number of consecutive idle cycles, and for the
 pipeline gate with pending low in the two cycles before, the gate's enable
-must be low. They run in RTL simulation only, because the netlists do not
-keep the names they read, and the mutants are simulated without them. The
-40-cycle drain bound is derived above and is not checked. With the link
-gate's enable held on in a copy of the RTL, and again with the DRAM port's
-busy term held on, the idle run failed at that gate's assertion 282 ns into
-the run, in the first cycles after the core became ready.
+must be low. They read the enable nets in front of the gates, so a fault at
+a gate cell's own enable pin is not seen. They run in RTL simulation only.
+The netlists do not keep the names they read, and the mutant runs simulate
+one flattened module with neither internal names nor assertions, so no check
+of the gates counts toward the mutant score. The 40-cycle drain bound is
+derived above and is not checked. In copies of the RTL with the link gate's
+enable held on, and again with the DRS stage's activity held on, every run
+failed at that gate's assertion 281 to 282 ns into the run, in the first
+cycles after the core became ready. A copy with the DRAM port's busy term
+held on failed the idle run at the DRAM gate's assertion in the same way.
 
 At the ports the closed gates show as the idle rule of the interface
 specification (Outputs while idle): no clk output changes from the second

@@ -414,5 +414,6 @@ r23_rtl_check_renamed_registers.rst.
 Bench and mutant runs have records of their own: r04_bench_and_mutants.rst
 (first bench, coverage and mutants), r09_buffers_run.rst (the buffers run and
 the two stops traced to the bench), r26_idle_gates_and_status.rst (the unit
-gates at idle, STATUS.BASE_LATCHED and the mutant survivors) and
-r34_mutant_tests.rst (the outputs while idle and the survivors' tests).
+gates at idle, STATUS.BASE_LATCHED and the mutant survivors),
+r34_mutant_tests.rst (the outputs while idle and the survivors' tests) and
+r38_mutant_idle_gates.rst (the unit gates at idle in the mutant runs).

@@ -19,7 +19,7 @@ What is open, each with its figures in `signoff/pending`:
 - Detailed routing. Pass C's route converges in 49 iterations (56,536, 8,410, 5,348, 133, 7, then 3 violations; 4 h 29 min on 12 threads) to 3 M4 spacing markers, one in each abutted stack of 42 um macros, where the upper macro's lowest pin stands 48 nm from the lower macro's obstruction (72 nm rule). The floorplan now leaves a row between stacked macros (1c9d8dd, reviewed in doc/design_review.rst row C6), which has run through the floorplan and grid stages but not through a route. The router peaks at 46.7 GiB resident with about 17 GB of swap in use, so a 48 GB machine needs at least 20 GB of swap: `make route` says so and stops below 68 GB of memory and swap (runs/r37_pass_c_route_converges.rst). Sign-off's routing, drc and lvs groups have not judged the converged route.
 - Setup. At sign-off, pass C's converged route before the last repair reads -242.71 ps (2,567 endpoints, -102.22 ns; worst the host data FIFO's read select into the head register, then the pattern buffer's retire_after into the pattern-tag write data), output setup -174.2 ps and hold -52.3 ps on 29 endpoints (record r37). The last-repair stage's repair on these parasitics reaches -114.77 ps by its own estimate (TNS -15.87 ns), and its hold repair spends its 2% cap without moving the worst hold endpoint (-38.13 ps); its route of the repaired nets was running at landing, so no sign-off figure after repair exists. The global route's earlier loss was data wires routed round the congested south band, fixed by a resistance-aware global route (-439.46 to -99.01 ps before repair on pass B's tree; -152.24 ps after its repair and incremental route, runs/r35_resistance_aware_route.rst).
 - Electrical: 584 pins over the slew limit at SS and 2 over their capacitance limit on pass C's converged route before the last repair. Clock slew and port-register skew, DRC, LVS and the record row wait for sign-off on the repaired route.
-- Mutants: 25 of 30 against 26 (control 20 of 20). The bench now checks that no output changes while the block is idle, but the five survivors change only the payload of a DRAM command that is not valid, or no output, or need more events than the bench's time budget (runs/r34_mutant_tests.rst).
+- Mutants: 25 of 30 against 26 (control 20 of 20). The five survivors change only the payload of a DRAM command that is not valid, or no output, or need more events than the bench's time budget (runs/r34_mutant_tests.rst). The RTL's idle-gate assertions catch two of them in RTL runs, but the mutant runs simulate a flattened module without internal names or assertions, so no check inside the block counts there (runs/r38_mutant_idle_gates.rst).
 - The late change: its ECO stage on the placed frozen database keeps 99.15% of the frozen cells in place, adds the 148 new flops into the chains, reads -6.48 ps (+1.23 ps on the new paths) and passes sign-off's bench, rtl, equiv, frozen, placement and goals (runs/r33_eco_new_registers.rst); its routed start, GDS, hand-off views and sign-off timing wait for the repaired frozen route. The view targets for both databases (`make views`, `make eco-views`) were tried on stand-ins only (doc/integration.rst).
 
 ## Targets and results
@@ -36,7 +36,7 @@ Figures in the table come from runs in scratch clones at the commits named; each
 | cells | about 50,000 planned, 150,000 size bar | 100,099 logic cells (17,841 um2) at TRACKER_ENTRIES 8 | synthesis of pass B at 1f282fa |
 | outline | 1.6:1 at 46% | die 334.746 x 209.520 um, core 330.426 x 205.200 um at 46%, frozen; 58% after the tree | runs/r13_rtl_freeze.rst; pass B |
 | coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | `make ci` at 53bc878 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | runs/r34_mutant_tests.rst (16a9bca) |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | runs/r38_mutant_idle_gates.rst (f255ba6) |
 | idle power | 15% of the workload's | 5.8% (3.419 of 59.033 mW; tree database, LVT tree, placement parasitics) | `make check-idle-power` on pass A's tree (flow of 8a917fc) |
 | late change | 95% of frozen cells unmoved | 99.15% (placed trial of the current patch, -6.48 ps, new paths +1.23 ps; not routed) | runs/r33_eco_new_registers.rst (bf0e1b9) |
 | SLVT share | at most 25% of cells | 0.0% after synthesis; 2.9% on the first full pass's final netlist | pass B; r19 |
