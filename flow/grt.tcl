@@ -42,6 +42,8 @@ set_global_routing_layer_adjustment M7 0.15
 # (record r35).
 pin_access
 global_route -resistance_aware -congestion_iterations 100 -congestion_report_file build/zpe/grt/congestion.rpt -verbose
+write_guides build/zpe/grt/zpe_unrepaired.guide
+write_db build/zpe/grt/zpe_unrepaired.odb
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -61,6 +63,13 @@ foreach net [$block getNets] {
     }
   }
 }
+# The repair's reroutes of changed nets stopped pass D with GRT-0183 (heap
+# underflow in the 3D maze route, on a scan net of the pattern buffer), a
+# fault of this router release that later releases recover from. Upstream
+# reports name the resistance-aware cost as making its edge handling worse,
+# so those reroutes run without it. The route before repair is kept beside
+# the stage's database.
+grt::set_resistance_aware 0
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
