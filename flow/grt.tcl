@@ -42,6 +42,10 @@ set_global_routing_layer_adjustment M7 0.15
 # (record r35).
 pin_access
 global_route -resistance_aware -congestion_iterations 100 -congestion_report_file build/zpe/grt/congestion.rpt -verbose
+# The route before repair is kept beside the stage's database. On pass D the
+# repair's first reroute of a changed net stopped with GRT-0183 (heap
+# underflow in the router's 3D maze route) on a scan and logic net of the
+# pattern buffer, with and without the resistance-aware cost (record r39).
 write_guides build/zpe/grt/zpe_unrepaired.guide
 write_db build/zpe/grt/zpe_unrepaired.odb
 estimate_parasitics -global_routing
@@ -63,13 +67,6 @@ foreach net [$block getNets] {
     }
   }
 }
-# The repair's reroutes of changed nets stopped pass D with GRT-0183 (heap
-# underflow in the 3D maze route, on a scan net of the pattern buffer), a
-# fault of this router release that later releases recover from. Upstream
-# reports name the resistance-aware cost as making its edge handling worse,
-# so those reroutes run without it. The route before repair is kept beside
-# the stage's database.
-grt::set_resistance_aware 0
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
