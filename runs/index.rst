@@ -405,6 +405,39 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - not reported
      - 46.7 GiB (GNU time), about 17 GB of swap in use
      - r37_pass_c_route_converges.rst
+   * - pass D, synthesis to the tree
+     - 1f282fa, flow of f255ba6 (floorplan of 1c9d8dd)
+     - clock tree
+     - -47.83 placed, -128.8 at the end of the tree's repair
+     - -6.81 placed
+     - -37.86 at the end of the tree's hold repair
+     - not run
+     - not run
+     - 17,841 synthesized, 53% placed
+     - synthesis 1.4 GB, placement 2.3 GB, tree 3.4 GB
+     - r39_pass_d.rst
+   * - pass D, global route
+     - as above, global-route stage of 98858a9 by hand
+     - global route; the repair stopped with GRT-0183, twice
+     - -67.61 before repair
+     - not reported
+     - -22.59 before repair (TNS -0.20 ns)
+     - 0 (30 extra iterations)
+     - not run
+     - not reported
+     - 6.0 GB
+     - r39_pass_d.rst
+   * - pass D, detailed route on 14-gcell workers
+     - as above, global route before repair, route stage of 98858a9 by hand
+     - first iteration; still running at landing
+     - -67.61 on the global route before repair
+     - not reported
+     - -22.59 on the global route before repair
+     - 0
+     - 37,494 router violations after the first iteration
+     - not reported
+     - 32.4 GB (router's report) in the first iteration, no swap
+     - r39_pass_d.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst,
 the early IR look on the frozen placement in r16_early_ir_look.rst, and the
@@ -417,3 +450,5 @@ the two stops traced to the bench), r26_idle_gates_and_status.rst (the unit
 gates at idle, STATUS.BASE_LATCHED and the mutant survivors),
 r34_mutant_tests.rst (the outputs while idle and the survivors' tests) and
 r38_mutant_idle_gates.rst (the unit gates at idle in the mutant runs).
+Pass D's project checks on its tree and the CI run of f255ba6 are in
+r39_pass_d.rst.

@@ -10,15 +10,16 @@ The picture is pass C's GDS after its converged detailed route, before the last 
 
 ## Status
 
-Not signed off, and release 1.0 is not declared. The current design (RTL 1f282fa) has a converged detailed route (pass C, record r37) with 3 router violations left, whose cause is fixed in the floorplan of 1c9d8dd but not yet routed; no whole `signoff run` has judged it, and its last-repair stage had not finished when these figures were taken. The last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
+Not signed off, and release 1.0 is not declared. The current design (RTL 1f282fa) has a converged detailed route from pass C (record r37) with 3 router violations left, whose cause is fixed in the floorplan of 1c9d8dd. Pass D rebuilt the design with that floorplan on a new machine (record r39): its global route has no overflow, and its detailed route on the router's new worker size was still running at landing. No whole `signoff run` has judged a route of the current design. The last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
 
-What is closed: the specification and review table (doc/design_review.rst, with the review of this round's closure changes), the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, the early sign-off run on the placement, sign-off's IR drop, grid, macro and placement checks on pass C's routed database, the register comparison with the RTL, the crossings check, idle power with the LVT tree (5.8%), the late change's specification and bench (runs/r30_late_change_and_eco_stage.rst) and its placed ECO trial, and, on the first full pass's final netlist, the gate-level bench, equivalence with the synthesized netlist, power, the scan shift through all 12 chains and the four-state reset run.
+What is closed: the specification and review table (doc/design_review.rst, with the review of this round's closure changes), the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, the early sign-off run on the placement, sign-off's IR drop, grid, macro and placement checks on pass C's routed database, the register comparison with the RTL, the crossings check, the late change's specification and bench (runs/r30_late_change_and_eco_stage.rst) and its placed ECO trial, and, on pass D's tree (record r39), the clock report, the scan shift through all 12 chains, the four-state reset run and idle power (5.6%). The gate-level bench, equivalence with the synthesized netlist and power were last run on the first full pass's final netlist.
 
 What is open, each with its figures in `signoff/pending`:
 
-- Detailed routing. Pass C's route converges in 49 iterations (56,536, 8,410, 5,348, 133, 7, then 3 violations; 4 h 29 min on 12 threads) to 3 M4 spacing markers, one in each abutted stack of 42 um macros, where the upper macro's lowest pin stands 48 nm from the lower macro's obstruction (72 nm rule). The floorplan now leaves a row between stacked macros (1c9d8dd, reviewed in doc/design_review.rst row C6), which has run through the floorplan and grid stages but not through a route. The router peaks at 46.7 GiB resident with about 17 GB of swap in use, so a 48 GB machine needs at least 20 GB of swap: `make route` says so and stops below 68 GB of memory and swap (runs/r37_pass_c_route_converges.rst). Sign-off's routing, drc and lvs groups have not judged the converged route.
-- Setup. At sign-off, pass C's converged route before the last repair reads -242.71 ps (2,567 endpoints, -102.22 ns; worst the host data FIFO's read select into the head register, then the pattern buffer's retire_after into the pattern-tag write data), output setup -174.2 ps and hold -52.3 ps on 29 endpoints (record r37). The last-repair stage's repair on these parasitics reaches -114.77 ps by its own estimate (TNS -15.87 ns), and its hold repair spends its 2% cap without moving the worst hold endpoint (-38.13 ps); its route of the repaired nets was running at landing, so no sign-off figure after repair exists. The global route's earlier loss was data wires routed round the congested south band, fixed by a resistance-aware global route (-439.46 to -99.01 ps before repair on pass B's tree; -152.24 ps after its repair and incremental route, runs/r35_resistance_aware_route.rst).
-- Electrical: 584 pins over the slew limit at SS and 2 over their capacitance limit on pass C's converged route before the last repair. Clock slew and port-register skew, DRC, LVS and the record row wait for sign-off on the repaired route.
+- Detailed routing. The router keeps the rule checker of each worker in a batch of up to 1,024 until the batch ends, and each checker covers a 2 um border around its 3.78 um worker, so one batch held most of the die four times over: 46.7 GiB resident and about 17 GB of swap on pass C. The route stage now runs the router's three full-reroute iterations on workers twice as wide (d3d022f). On pass D the first iteration then took 61 minutes, with other jobs beside it, instead of 52 minutes and left 37,494 violations, and the router's resident memory stayed at or below 32.6 GB with no swap in use (record r39, still in its second iteration at landing). Pass C's route converged in 49 iterations to 3 M4 spacing markers at the abutted macro stacks; the floorplan now leaves a row between stacked macros (1c9d8dd, design review row C6), which pass D's route is the first to test. `make route` still asks for 68 GB of memory and swap, the figure of pass C. Sign-off's routing, drc and lvs groups have not judged a converged route.
+- Global-route repair. On pass D the global route ended without overflow (30 extra iterations, 66 minutes, -67.61 ps before repair), and the repair's first reroute of a changed net then stopped with GRT-0183, a heap underflow in the router's 3D maze route, with and without the resistance-aware cost. The stage now keeps the route before repair beside its database (94f7fb6); the fault itself is not yet worked round.
+- Setup. At sign-off, pass C's converged route before the last repair reads -242.71 ps (2,567 endpoints, -102.22 ns; worst the host data FIFO's read select into the head register, then the pattern buffer's retire_after into the pattern-tag write data), output setup -174.2 ps and hold -52.3 ps on 29 endpoints (record r37). The last-repair stage's repair on these parasitics reached -114.77 ps by its own estimate, and its hold repair spent its 2% cap without moving the worst hold endpoint (-38.13 ps). On pass D the placement reads -47.83 ps (leaf-tag macro read data into the pipeline's d_view), the tree -128.8 ps (leaf-tag macro chip enable) and the global route -67.61 ps before repair.
+- Electrical: 584 pins over the slew limit at SS and 2 over their capacitance limit on pass C's converged route before the last repair. The worst of them are the loads of the block's one TIELO and one TIEHI cell: the tree stage named only RVT ties, while placement had moved both to LVT, so the ties stayed shared (90 and 144 loads, 7 ns of slew on pass D's tree). The stage now repairs both thresholds and stops on a shared tie (70f9c22); no pass has run through it yet. Clock slew and port-register skew, DRC, LVS and the record row wait for sign-off on a repaired route.
 - Mutants: 25 of 30 against 26 (control 20 of 20). The five survivors change only the payload of a DRAM command that is not valid, or no output, or need more events than the bench's time budget (runs/r34_mutant_tests.rst). The RTL's idle-gate assertions catch two of them in RTL runs, but the mutant runs simulate a flattened module without internal names or assertions, so no check inside the block counts there (runs/r38_mutant_idle_gates.rst).
 - The late change: its ECO stage on the placed frozen database keeps 99.15% of the frozen cells in place, adds the 148 new flops into the chains, reads -6.48 ps (+1.23 ps on the new paths) and passes sign-off's bench, rtl, equiv, frozen, placement and goals (runs/r33_eco_new_registers.rst); its routed start, GDS, hand-off views and sign-off timing wait for the repaired frozen route. The view targets for both databases (`make views`, `make eco-views`) were tried on stand-ins only (doc/integration.rst).
 
@@ -28,16 +29,16 @@ Figures in the table come from runs in scratch clones at the commits named; each
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| clock (clk) | 941 ps at SS, 0.63 V, 100 C | -40.33 ps placed; -104.52 ps after the tree; on the resistance-aware global routes -99.01 ps before repair and -152.24 ps after repair and its incremental route; -242.71 ps at sign-off on pass C's converged route, without the last repair (-248.98 ps after the router's first iteration; -738 ps on the first full pass) | pass B at 1f282fa (runs/r32_integrated_passes.rst); r35; pass C (runs/r37_pass_c_route_converges.rst, 1f282fa, flow of 15cf43f); r19 at 96396ab |
-| hold | 10 ps uncertainty at FF | -54.18 ps after the tree (TNS -0.20 ns) with the kit's hold cells; -41.85 ps on the resistance-aware global routes (hold repair there is off); -52.3 ps at sign-off on pass C's converged route in func and shift, 29 endpoints (-137 and -192 ps on the first full pass) | pass B at 1f282fa; r35; r37; r19 at 96396ab |
-| routing | M1 to M7 for signals | global route without overflow at 0.15 on M4 to M7, resistance-aware (r35); detailed route converged in 49 iterations to 3 violations (M4 spacing at the abutted macro stacks), 46.7 GiB and about 17 GB of swap (pass C); 57,103 after the first iteration of the first full pass | runs/r37_pass_c_route_converges.rst (1f282fa, flow of 15cf43f); r19 at 96396ab |
+| clock (clk) | 941 ps at SS, 0.63 V, 100 C | pass D: -47.83 ps placed, -128.8 ps at the end of the tree's repair, -67.61 ps on the global route before repair; pass B: -40.33 ps placed; -104.52 ps after the tree; on the resistance-aware global routes -99.01 ps before repair and -152.24 ps after repair and its incremental route; -242.71 ps at sign-off on pass C's converged route, without the last repair (-248.98 ps after the router's first iteration; -738 ps on the first full pass) | pass D (runs/r39_pass_d.rst, 1f282fa, flow of f255ba6 and 98858a9); pass B at 1f282fa (runs/r32_integrated_passes.rst); r35; pass C (runs/r37_pass_c_route_converges.rst, 1f282fa, flow of 15cf43f); r19 at 96396ab |
+| hold | 10 ps uncertainty at FF | pass D: -37.86 ps at the end of the tree's hold repair, -22.59 ps on the global route before repair; pass B: -54.18 ps after the tree (TNS -0.20 ns) with the kit's hold cells; -41.85 ps on the resistance-aware global routes (hold repair there is off); -52.3 ps at sign-off on pass C's converged route in func and shift, 29 endpoints (-137 and -192 ps on the first full pass) | r39; pass B at 1f282fa; r35; r37; r19 at 96396ab |
+| routing | M1 to M7 for signals | pass D: global route without overflow (30 extra iterations), first detailed iteration on 14-gcell workers 37,494 violations at 32.4 GB without swap, not converged at landing; global route without overflow at 0.15 on M4 to M7, resistance-aware (r35); detailed route converged in 49 iterations to 3 violations (M4 spacing at the abutted macro stacks), 46.7 GiB and about 17 GB of swap (pass C); 57,103 after the first iteration of the first full pass | r39 (1f282fa, route stage of 98858a9); runs/r37_pass_c_route_converges.rst (1f282fa, flow of 15cf43f); r19 at 96396ab |
 | sustained throughput | 68.0 GB/s | 68.01 GB/s | bench `+test=workload`, `make ci` at 53bc878 |
 | elided read latency | 7 cycles | 7 cycles worst, 6 best | every bench run with elided reads |
-| cells | about 50,000 planned, 150,000 size bar | 100,099 logic cells (17,841 um2) at TRACKER_ENTRIES 8 | synthesis of pass B at 1f282fa |
+| cells | about 50,000 planned, 150,000 size bar | 100,099 logic cells (17,841 um2) at TRACKER_ENTRIES 8 | synthesis of passes B and D at 1f282fa |
 | outline | 1.6:1 at 46% | die 334.746 x 209.520 um, core 330.426 x 205.200 um at 46%, frozen; 58% after the tree | runs/r13_rtl_freeze.rst; pass B |
 | coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | `make ci` at 53bc878 |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | runs/r38_mutant_idle_gates.rst (f255ba6) |
-| idle power | 15% of the workload's | 5.8% (3.419 of 59.033 mW; tree database, LVT tree, placement parasitics) | `make check-idle-power` on pass A's tree (flow of 8a917fc) |
+| idle power | 15% of the workload's | 5.6% (3.503 of 62.092 mW; tree database, placement parasitics) | `make check-idle-power` on pass D's tree (r39, flow of f255ba6) |
 | late change | 95% of frozen cells unmoved | 99.15% (placed trial of the current patch, -6.48 ps, new paths +1.23 ps; not routed) | runs/r33_eco_new_registers.rst (bf0e1b9) |
 | SLVT share | at most 25% of cells | 0.0% after synthesis; 2.9% on the first full pass's final netlist | pass B; r19 |
 | IR drop | 3% of 0.70 V | 2.38% on VDD and 2.40% on VSS at sign-off (ir passes; register-file grid of r29); early look 1.80% and 2.17%; 4.22% and 4.92% on the first full pass (old grid) | `signoff run --only routing,grid,macros,placement,ir` on pass C (runs/r36_pass_c_detailed_route.rst); r29; r19 |
