@@ -91,8 +91,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone of f255ba6 with an empty HOME passed (5
-passed, 0 failed) in 40 minutes. Its mutants group stayed open at 25 of
-30, as signoff/pending states.
+passed, 0 failed) in 40 minutes, and on one of c58d02b in 56 minutes at low
+priority beside the detailed route. Its mutants group stayed open at 25 of
+30, as signoff/pending states, and both placements read -47.83 ps.
 
 Detailed route
 --------------
@@ -136,8 +137,8 @@ first iteration gave:
      - 46.6 GiB (GNU time), about 17 GB of swap
      - 32.4 GB (router's report), no swap
 
-The samples taken every minute stayed at or below 32.6 GB resident into the
-second iteration, with no swap in use. M2 end-of-line keep-out (6,438),
+The samples taken every minute stayed at or below 34.3 GB resident through
+the first fifth of the second iteration, with no swap in use. M2 end-of-line keep-out (6,438),
 rechecks on M2 and M3, and M3 spacing still lead, as on pass C. The two
 passes differ in their placement and tree as well as in the workers, so the
 drop in violations is not the workers' alone.

@@ -16,7 +16,7 @@ What is closed: the specification and review table (doc/design_review.rst, with 
 
 What is open, each with its figures in `signoff/pending`:
 
-- Detailed routing. The router keeps the rule checker of each worker in a batch of up to 1,024 until the batch ends, and each checker covers a 2 um border around its 3.78 um worker, so one batch held most of the die four times over: 46.7 GiB resident and about 17 GB of swap on pass C. The route stage now runs the router's three full-reroute iterations on workers twice as wide (d3d022f). On pass D the first iteration then took 61 minutes, with other jobs beside it, instead of 52 minutes and left 37,494 violations, and the router's resident memory stayed at or below 32.6 GB with no swap in use (record r39, still in its second iteration at landing). Pass C's route converged in 49 iterations to 3 M4 spacing markers at the abutted macro stacks; the floorplan now leaves a row between stacked macros (1c9d8dd, design review row C6), which pass D's route is the first to test. `make route` still asks for 68 GB of memory and swap, the figure of pass C. Sign-off's routing, drc and lvs groups have not judged a converged route.
+- Detailed routing. The router keeps the rule checker of each worker in a batch of up to 1,024 until the batch ends, and each checker covers a 2 um border around its 3.78 um worker, so one batch held most of the die four times over: 46.7 GiB resident and about 17 GB of swap on pass C. The route stage now runs the router's three full-reroute iterations on workers twice as wide (d3d022f). On pass D the first iteration then took 61 minutes, with other jobs beside it, instead of 52 minutes and left 37,494 violations, and the router's resident memory stayed at or below 34.3 GB with no swap in use, sampled each minute (record r39, still in its second iteration at landing). Pass C's route converged in 49 iterations to 3 M4 spacing markers at the abutted macro stacks; the floorplan now leaves a row between stacked macros (1c9d8dd, design review row C6), which pass D's route is the first to test. `make route` still asks for 68 GB of memory and swap, the figure of pass C. Sign-off's routing, drc and lvs groups have not judged a converged route.
 - Global-route repair. On pass D the global route ended without overflow (30 extra iterations, 66 minutes, -67.61 ps before repair), and the repair's first reroute of a changed net then stopped with GRT-0183, a heap underflow in the router's 3D maze route, with and without the resistance-aware cost. The stage now keeps the route before repair beside its database (94f7fb6); the fault itself is not yet worked round.
 - Setup. At sign-off, pass C's converged route before the last repair reads -242.71 ps (2,567 endpoints, -102.22 ns; worst the host data FIFO's read select into the head register, then the pattern buffer's retire_after into the pattern-tag write data), output setup -174.2 ps and hold -52.3 ps on 29 endpoints (record r37). The last-repair stage's repair on these parasitics reached -114.77 ps by its own estimate, and its hold repair spent its 2% cap without moving the worst hold endpoint (-38.13 ps). On pass D the placement reads -47.83 ps (leaf-tag macro read data into the pipeline's d_view), the tree -128.8 ps (leaf-tag macro chip enable) and the global route -67.61 ps before repair.
 - Electrical: 584 pins over the slew limit at SS and 2 over their capacitance limit on pass C's converged route before the last repair. The worst of them are the loads of the block's one TIELO and one TIEHI cell: the tree stage named only RVT ties, while placement had moved both to LVT, so the ties stayed shared (90 and 144 loads, 7 ns of slew on pass D's tree). The stage now repairs both thresholds and stops on a shared tie (70f9c22); no pass has run through it yet. Clock slew and port-register skew, DRC, LVS and the record row wait for sign-off on a repaired route.
@@ -52,7 +52,7 @@ The test command, which CI runs on every change:
 
     make ci
 
-It runs `signoff run signoff/zpe.toml --only lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placement, and the floorplan and scan check. It took 34 minutes on a clean checkout of c0c75f7 with an empty HOME (4 passed, 0 failed; mutants open at 25 of 30 as in signoff/pending; the placement there read -40.33 ps, the same as pass B of record r32). Later commits add `make test-incremental-route` to it and change the floorplan (stacked macros one row apart, record r37); a clean-checkout run of fb0a4e7 had reached placement and had not finished at landing, so `make ci` is not yet shown to pass on the current commit.
+It runs `signoff run signoff/zpe.toml --only lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placement, and the floorplan and scan check. It passed on a clean checkout of c58d02b with an empty HOME (5 passed, 0 failed; mutants open at 25 of 30 as in signoff/pending; the placement read -47.83 ps, as pass D of record r39), in 56 minutes at low priority beside a detailed route; on a clean checkout of f255ba6 with the machine nearly to itself it took 40 minutes. The later commits change only the README, the run records and the reasons in signoff/pending.
 
 Other targets: `make synth floorplan pdn scan place cts grt route fix final views` (each stage saves its database under `build/zpe/<stage>/` and is redone only when the content of its inputs changes), `make model` (the Murphi models, outside CI), `make pictures`, `make route-pictures` (the global route's demand maps), `make drc-picture` (the detailed router's markers), `make views` and `make eco-views` (the hand-off views of the frozen and the ECO database), and `make signoff` (the whole flow to GDS, the late change, every sign-off check and the project's own checks; hours).
 
