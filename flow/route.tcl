@@ -15,15 +15,20 @@ detailed_route -single_step_dr -output_drc build/zpe/route/drc.rpt -drc_report_i
 # The router keeps the rule checker of every worker in a batch of up to 1,024
 # until the batch ends, and each checker covers a 2 um border around its
 # worker. On 7-gcell workers (3.78 um) a batch held most of the die four times
-# over, 47 GB in all (record r37). The first three iterations, which reroute
-# every net, therefore run on 14-gcell workers: one batch per quarter of the
-# die, with half the overlap. The later iterations are the router's own table
-# (costs of 8 for a shape and 32 for a marker), and the route ends at the
-# first iteration without violations.
+# over, 47 GB in all (record r37). The iterations that reroute every net
+# therefore run on 14-gcell workers: one batch per quarter of the die, with
+# half the overlap.
+#
+# Two such iterations, not the router's three. On pass C the third full
+# reroute took 64 min to go from 8,410 to 5,348 violations, and the first
+# iteration that rips up only around markers then took 31 min to reach 133
+# (record r37). On pass D the third full reroute still held 7,091 violations
+# after 30 min, up from 6,387 (record r39). From the third iteration on, the
+# route follows the router's own table (costs of 8 for a shape and 32 for a
+# marker), and it ends at the first iteration without violations.
 set iterations {
   {14 0 3 8 0 8 0.950 1 1}
   {14 -2 3 8 8 8 0.950 1 1}
-  {14 -5 3 8 8 8 0.950 1 1}
   {7 0 8 8 32 16 0.950 0 0}
   {7 -1 8 8 32 16 0.950 0 0}
   {7 -2 8 8 32 16 0.950 0 0}
@@ -93,6 +98,7 @@ if {$::env(ROUTE_END_ITERATION) ne ""} {
 }
 foreach step [lrange $iterations 0 [expr {$last_iteration - 1}]] {
   drt::step_dr {*}$step
+  puts "route: step {$step} leaves [drt::detailed_route_num_drvs] violations"
   if {[drt::detailed_route_num_drvs] == 0} break
 }
 drt::step_end
