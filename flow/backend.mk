@@ -24,7 +24,7 @@ export GRT_HOLD_BUFFER_PERCENT FIX_REPAIR
 # The tree and routing stages run on 8 threads, pinned here and in the
 # scripts.
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/zpe.odb FORCE
-	@scripts/stamp $@ --value "SETUP_REPAIR_PERCENT=$(SETUP_REPAIR_PERCENT)" $< flow/cts.tcl $(BACKEND_COMMON)
+	@scripts/stamp $@ --value "SETUP_REPAIR_PERCENT=$(SETUP_REPAIR_PERCENT)" $< flow/cts.tcl flow/ties.tcl $(BACKEND_COMMON)
 
 $(BUILD)/cts/zpe.odb: $(BUILD)/cts/inputs.sha
 	$(TIMED) $(OPENROAD) -threads 8 flow/cts.tcl 2>&1 | tee $(@D)/log.txt
@@ -58,7 +58,7 @@ ROUTE_END_ITERATION ?=
 export ROUTE_END_ITERATION
 
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/zpe.odb FORCE
-	@scripts/stamp $@ --value "ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)" $< flow/route.tcl $(BACKEND_COMMON)
+	@scripts/stamp $@ --value "ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)" $< flow/route.tcl flow/route_table.tcl $(BACKEND_COMMON)
 
 $(BUILD)/route/zpe.odb: $(BUILD)/route/inputs.sha
 	@awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {gb = kb / 1048576; \
@@ -93,7 +93,7 @@ endif
 
 $(BUILD)/fix/inputs.sha: $(BUILD)/route/zpe.odb $(FIX_PARASITICS) FORCE
 	@scripts/stamp $@ --value "SETUP_REPAIR_PERCENT=$(SETUP_REPAIR_PERCENT)" --value "FIX_REPAIR=$(FIX_REPAIR)" $(BUILD)/route/zpe.odb $(FIX_PARASITICS) \
-	  flow/fix.tcl flow/incremental_route.tcl $(BACKEND_COMMON)
+	  flow/fix.tcl flow/ties.tcl flow/incremental_route.tcl flow/route_table.tcl $(BACKEND_COMMON)
 
 $(BUILD)/fix/zpe.odb: $(BUILD)/fix/inputs.sha
 	$(TIMED) $(OPENROAD) -threads 12 flow/fix.tcl 2>&1 | tee $(@D)/log.txt

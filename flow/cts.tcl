@@ -12,24 +12,8 @@ set_thread_count 8
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* DHL*}
 
-# TIE CELLS
-# Synthesis leaves one tie cell of each polarity for the whole block, and
-# their nets reach over a hundred pins across the core (6.9 ns of slew at
-# the far end). Each load gets a tie cell of its own beside it. Placement
-# has moved the ties to LVT, and the repair finds only instances of the
-# Liberty cell it is given, so both thresholds are named.
-foreach port {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
-  repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
-}
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 2} {
-      error "cts: tie cell [$inst getName] still drives more than one pin"
-    }
-  }
-}
+source flow/ties.tcl
+repair_ties cts
 
 # CLOCK GATE DRIVE
 # Synthesis maps every clock gate to ICGx1, which drives the root of its

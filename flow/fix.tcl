@@ -9,6 +9,7 @@ source flow/constraints.tcl
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 source flow/rc.tcl
 source flow/incremental_route.tcl
+source flow/ties.tcl
 # Twelve threads, as the detailed route stage.
 set_thread_count 12
 
@@ -96,6 +97,7 @@ remove_fillers
 # incremental route of the global-route stage sent a repaired long wire
 # round the south band (282 ps on one net, record r35).
 global_route -start_incremental -resistance_aware
+repair_ties fix
 repair_design
 # As in the tree stage, the last-gasp pass is skipped.
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_PERCENT) -max_passes 50 -skip_last_gasp -verbose

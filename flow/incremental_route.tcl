@@ -1,6 +1,17 @@
 # Detailed route of a routed database after an edit (the last-repair stage
 # and the ECO stage).
 #
+# Run again on a routed database in its normal mode, the router spends its
+# first three iterations checking the whole die on 7-gcell workers: on
+# pass C, 10% of the first of them took 7 min 47 s (record r37). Here the
+# router runs step by step instead. Its first step, in incremental ripup mode
+# (3) on 14-gcell workers, routes only the nets without wires and finds the
+# violations; the router's own table (flow/route_table.tcl) then rips up
+# around the markers, and the route ends at the first iteration without
+# violations. On a small block with the wires of 62 of its nets destroyed,
+# the first step routed them and left 7 violations, which the next step
+# removed.
+#
 # On this design the router stopped with DRT-1231, a pin without an access
 # point, when it ran again on a routed database: the pin was on a net that
 # nothing had touched (the D pin of a host data FIFO register, in a trial
@@ -9,11 +20,25 @@
 # from there. That net's wires are destroyed and the router runs again, at
 # most five times; any other error, or a message this script cannot parse,
 # stops the stage.
+source flow/route_table.tcl
+
+proc incremental_route_steps {args} {
+  detailed_route -single_step_dr {*}$args
+  drt::step_dr 14 0 3 8 8 8 0.950 3 0
+  puts "incremental route: [drt::detailed_route_num_drvs] violations after the first step"
+  foreach step [router_table] {
+    if {[drt::detailed_route_num_drvs] == 0} break
+    drt::step_dr {*}$step
+    puts "incremental route: step {$step} leaves [drt::detailed_route_num_drvs] violations"
+  }
+  drt::step_end
+}
+
 proc incremental_detailed_route {log args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     set attempt_log $log.$attempt
-    if {![catch {tee -file $attempt_log [concat detailed_route $args]} message]} {
+    if {![catch {tee -file $attempt_log [concat incremental_route_steps $args]} message]} {
       return
     }
     if {$message ne "DRT-1231" || $attempt > 5} {

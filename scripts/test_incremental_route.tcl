@@ -17,6 +17,19 @@ set net [odb::dbNet_create $block n_d]
 set wire [odb::dbWire_create $net]
 set log [file join $::env(TEST_DIR) route.log]
 
+# The router's step commands are stand-ins too: one marker after the first
+# step, none after the second, so the route ends after two steps.
+set ::steps {}
+proc drt::step_dr {args} {
+  lappend ::steps $args
+}
+proc drt::detailed_route_num_drvs {} {
+  return [expr {[llength $::steps] < 2}]
+}
+proc drt::step_end {} {
+  lappend ::steps end
+}
+
 set ::calls 0
 proc detailed_route {args} {
   incr ::calls
@@ -30,6 +43,10 @@ if {$::calls != 2} {
 }
 if {[$net getWire] ne "NULL"} {
   error "test: the wires of n_d were not destroyed"
+}
+if {[lindex $::steps 0] ne {14 0 3 8 8 8 0.950 3 0} || [lindex $::steps 1] ne [lindex [router_table] 0]
+    || [lindex $::steps 2] ne "end" || [llength $::steps] != 3} {
+  error "test: the router's steps were $::steps"
 }
 
 proc detailed_route {args} {
