@@ -235,10 +235,17 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # far apart. Smaller clusters keep the gate level short. Its dummy loads
 # (some 2,400 inverters that even out the load of leaf buffers) are left
 # out, since they did not narrow the spread of arrivals.
+#
+# The tree's nets get no non-default rule (by default 1,407 of them took
+# double spacing on pass D). Pass D's global-route repair stopped twice with
+# GRT-0183, a heap underflow in the global router's 3D maze route, on a
+# signal net of the pattern buffer (record r39); the same fault during
+# repair has gone away on another design once the tree's non-default rules
+# were taken off. No pass has yet run with this setting.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list BUFx24_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
-  -macro_clustering_max_diameter 40 -macro_clustering_size 8
+  -macro_clustering_max_diameter 40 -macro_clustering_size 8 -apply_ndr none
 set_propagated_clock [all_clocks]
 
 proc is_buffer {term} {
