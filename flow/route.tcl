@@ -22,10 +22,11 @@ detailed_route -single_step_dr -output_drc build/zpe/route/drc.rpt -drc_report_i
 # Two such iterations, not the router's three. On pass C the third full
 # reroute took 64 min to go from 8,410 to 5,348 violations, and the first
 # iteration that rips up only around markers then took 31 min to reach 133
-# (record r37). On pass D the third full reroute still held 7,091 violations
-# after 30 min, up from 6,387 (record r39). From the third iteration on, the
-# route follows the router's own table (costs of 8 for a shape and 32 for a
-# marker), and it ends at the first iteration without violations.
+# (record r37). On pass D the second full reroute left 7,787 violations, and
+# the third still held 7,091 half-way, after 30 min (record r39). From the
+# third iteration on, the route follows the router's own table (costs of 8
+# for a shape and 32 for a marker), and it ends at the first iteration
+# without violations.
 source flow/route_table.tcl
 set iterations [concat {
   {14 0 3 8 0 8 0.950 1 1}
