@@ -48,12 +48,13 @@ $(BUILD)/grt/zpe.odb: $(BUILD)/grt/inputs.sha
 grt: $(BUILD)/grt/zpe.odb
 
 # ROUTING
-# The detailed router peaks at 47.8 GB resident on 12 threads (record r37;
-# its workers' memory grows with its batches, not with the threads), and
-# about 17 GB of swap was in use beside it. A 48 GB machine therefore needs
-# at least 20 GB of swap: the stage stops before the router when memory and
-# swap together are short of 68 GB. ROUTE_END_ITERATION caps the router's
-# iterations (0 runs the first alone); empty leaves the router's own limit.
+# On 14-gcell workers for its full reroutes the detailed router peaked at
+# 37.0 GiB resident on 12 threads (GNU time, pass D, record r40), with no
+# swap in use; on 7-gcell workers it had needed 46.7 GiB and about 17 GB of
+# swap (record r37). The stage stops before the router when memory and swap
+# together are short of 44 GiB. ROUTE_END_ITERATION caps the router's
+# iterations (1 runs the two full reroutes alone); empty leaves the router's
+# own limit.
 ROUTE_END_ITERATION ?=
 export ROUTE_END_ITERATION
 
@@ -62,7 +63,7 @@ $(BUILD)/route/inputs.sha: $(BUILD)/grt/zpe.odb FORCE
 
 $(BUILD)/route/zpe.odb: $(BUILD)/route/inputs.sha
 	@awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {gb = kb / 1048576; \
-	  printf "route: the detailed router needs about 48 GB resident and 17 GB of swap; memory and swap here: %.1f GB\n", gb; exit (gb < 68)}' /proc/meminfo \
+	  printf "route: the detailed router needs about 37 GiB resident; memory and swap here: %.1f GiB\n", gb; exit (gb < 44)}' /proc/meminfo \
 	  || { echo "route: not enough memory and swap for the detailed router"; exit 1; }
 	$(TIMED) $(OPENROAD) -threads 12 flow/route.tcl 2>&1 | tee $(@D)/log.txt
 
