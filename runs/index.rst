@@ -438,6 +438,39 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - not reported
      - 32.4 GB (router's report) in the first iteration, no swap
      - r39_pass_d.rst
+   * - pass D, detailed route converged
+     - as above, global route before repair, route stage of b28d3ba by hand
+     - detailed route, 4 iterations, then sign-off's groups
+     - -116.83 at sign-off (func SS), output -79.56
+     - -73.15
+     - -39.51 at sign-off (FF, func and shift)
+     - 0
+     - 0 router violations; sign-off drc passes (143 of 714 windows), lvs passes
+     - 39,822 (design area, 59%)
+     - 37.0 GiB (GNU time), no swap
+     - r40_pass_d_route_converges.rst
+   * - pass D, last repair on the routed database
+     - as above, last-repair stage of 6e65cfc by hand, finishing stage's SPEF
+     - repair and incremental route
+     - -46.34 by the repair's own estimate
+     - -8.23 by the repair's own estimate
+     - +6.70 by the repair's own estimate
+     - not reported
+     - see record
+     - not reported
+     - see record
+     - r40_pass_d_route_converges.rst
+   * - pass E, to global route
+     - 1f282fa, flow of 6e65cfc (tree without non-default rules), make grt at nice 19
+     - global route and its repair
+     - -66.42 before repair, -128.66 after
+     - -21.97 after repair
+     - -20.42 before repair, -34.43 after
+     - 0 (15 extra iterations)
+     - not run
+     - 36,120 after placement (53%)
+     - 6.0 GB (global route)
+     - r40_pass_d_route_converges.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst,
 the early IR look on the frozen placement in r16_early_ir_look.rst, and the
@@ -451,4 +484,5 @@ gates at idle, STATUS.BASE_LATCHED and the mutant survivors),
 r34_mutant_tests.rst (the outputs while idle and the survivors' tests) and
 r38_mutant_idle_gates.rst (the unit gates at idle in the mutant runs).
 Pass D's project checks on its tree and the CI run of f255ba6 are in
-r39_pass_d.rst.
+r39_pass_d.rst; the resumed route on the flow's gcd example and pass E's
+clock report are in r40_pass_d_route_converges.rst.

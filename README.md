@@ -6,32 +6,34 @@ The block is built flat in ASAP7 at 1.0625 GHz (941 ps) with 21 SRAM macros. The
 
 ![routed layout](runs/zpe_route.png)
 
-The picture is pass C's GDS after its converged detailed route, before the last repair (RTL 1f282fa, flow of 15cf43f, record r37, drawn by scripts/gds_picture.py as `make pictures` does), M2 to M7 only: M2 blue, M3 red, M4 green, M5 yellow, M6 magenta and M7 cyan. The eight leaf-data macros sit in the north band, the summary, pattern and tag macros and the register files in the south band; the resistance-aware global route puts the long nets on M6 and M7 over the middle of the die. The route ends with 3 router violations. The global route's demand on M4 and M6 of an earlier pass is drawn in [runs/zpe_route_demand_m4.png](runs/zpe_route_demand_m4.png) and [runs/zpe_route_demand_m6.png](runs/zpe_route_demand_m6.png), and the router's markers after its first iteration in [runs/zpe_route_markers.png](runs/zpe_route_markers.png).
+The picture is pass D's GDS after its converged detailed route, before the last repair (RTL 1f282fa, route stage of b28d3ba, record r40, drawn by scripts/gds_picture.py as `make pictures` does), M2 to M7 only: M2 blue, M3 red, M4 green, M5 yellow, M6 magenta and M7 cyan. The eight leaf-data macros sit in the north band, the summary, pattern and tag macros and the register files in the south band. The global route's demand on M4 and M6 of an earlier pass is drawn in [runs/zpe_route_demand_m4.png](runs/zpe_route_demand_m4.png) and [runs/zpe_route_demand_m6.png](runs/zpe_route_demand_m6.png), and the router's markers after the first iteration of pass C in [runs/zpe_route_markers.png](runs/zpe_route_markers.png).
 
 ## Status
 
-Not signed off, and release 1.0 is not declared. The current design (RTL 1f282fa) has a converged detailed route from pass C (record r37) with 3 router violations left, whose cause is fixed in the floorplan of 1c9d8dd. Pass D rebuilt the design with that floorplan on a new machine (record r39): its global route has no overflow, and its detailed route on the router's new worker size was still running at landing. No whole `signoff run` has judged a route of the current design. The last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
+Not signed off, and release 1.0 is not declared. Pass D of the current design (RTL 1f282fa, floorplan of 1c9d8dd) now has a detailed route with 0 router violations, reached in four iterations at a peak of 37.0 GiB without swap (record r40). On that routed database, before the last repair, sign-off's lvs and drc groups pass (drc on 143 of the die's 714 windows, as sign-off draws them), and so do placement, grid, parasitics and corners; slack (-116.83 ps setup, -39.51 ps hold) and electrical (the two shared ties and 11 capacitance pins) are open. The last-repair stage then ran on that database and reached -46.34 ps and hold +6.70 ps by its own estimate; sign-off had not judged its result when these figures were written. No whole `signoff run` has judged the current design. The last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
 
-What is closed: the specification and review table (doc/design_review.rst, with the review of this round's closure changes), the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, the early sign-off run on the placement, sign-off's IR drop, grid, macro and placement checks on pass C's routed database, the register comparison with the RTL, the crossings check, the late change's specification and bench (runs/r30_late_change_and_eco_stage.rst) and its placed ECO trial, and, on pass D's tree (record r39), the clock report, the scan shift through all 12 chains, the four-state reset run and idle power (5.6%). The gate-level bench, equivalence with the synthesized netlist and power were last run on the first full pass's final netlist.
+What is closed: the specification and review table (doc/design_review.rst), the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, the early sign-off run on the placement, the register comparison with the RTL, the crossings check, the late change's specification and bench (runs/r30_late_change_and_eco_stage.rst) and its placed ECO trial; sign-off's IR drop and macro checks on pass C's routed database (record r36); on pass D's converged route (record r40) the detailed route itself (0 violations, no swap) and sign-off's lvs, drc, placement, grid, parasitics and corners groups; and, on pass D's tree (record r39), the clock report, the scan shift through all 12 chains, the four-state reset run and idle power (5.6%). The gate-level bench, equivalence with the synthesized netlist and power were last run on the first full pass's final netlist.
 
 What is open, each with its figures in `signoff/pending`:
 
-- Detailed routing. The router keeps the rule checker of each worker in a batch of up to 1,024 until the batch ends, and each checker covers a 2 um border around its 3.78 um worker, so one batch held most of the die four times over: 46.7 GiB resident and about 17 GB of swap on pass C. The route stage now runs the router's three full-reroute iterations on workers twice as wide (d3d022f). On pass D the first iteration then took 61 minutes, with other jobs beside it, instead of 52 minutes and left 37,494 violations, and the router's resident memory stayed at or below 34.3 GB with no swap in use, sampled each minute (record r39, still in its second iteration at landing). Pass C's route converged in 49 iterations to 3 M4 spacing markers at the abutted macro stacks; the floorplan now leaves a row between stacked macros (1c9d8dd, design review row C6), which pass D's route is the first to test. `make route` still asks for 68 GB of memory and swap, the figure of pass C. Sign-off's routing, drc and lvs groups have not judged a converged route.
-- Global-route repair. On pass D the global route ended without overflow (30 extra iterations, 66 minutes, -67.61 ps before repair), and the repair's first reroute of a changed net then stopped with GRT-0183, a heap underflow in the router's 3D maze route, with and without the resistance-aware cost. The stage now keeps the route before repair beside its database (94f7fb6); the fault itself is not yet worked round.
-- Setup. At sign-off, pass C's converged route before the last repair reads -242.71 ps (2,567 endpoints, -102.22 ns; worst the host data FIFO's read select into the head register, then the pattern buffer's retire_after into the pattern-tag write data), output setup -174.2 ps and hold -52.3 ps on 29 endpoints (record r37). The last-repair stage's repair on these parasitics reached -114.77 ps by its own estimate, and its hold repair spent its 2% cap without moving the worst hold endpoint (-38.13 ps). On pass D the placement reads -47.83 ps (leaf-tag macro read data into the pipeline's d_view), the tree -128.8 ps (leaf-tag macro chip enable) and the global route -67.61 ps before repair.
-- Electrical: 584 pins over the slew limit at SS and 2 over their capacitance limit on pass C's converged route before the last repair. The worst of them are the loads of the block's one TIELO and one TIEHI cell: the tree stage named only RVT ties, while placement had moved both to LVT, so the ties stayed shared (90 and 144 loads, 7 ns of slew on pass D's tree). The stage now repairs both thresholds and stops on a shared tie (70f9c22); no pass has run through it yet. Clock slew and port-register skew, DRC, LVS and the record row wait for sign-off on a repaired route.
+- Setup. Sign-off on pass D's converged route before the last repair reads -116.83 ps (2,418 endpoints, -73.15 ns): the worst path runs from the tracker's page register through the page compare into a leaf-data macro's address (898 ps of data, against a macro clocked 100 ps early), and output setup is -79.56 ps at `s2m_drs_data[397]`. The last-repair stage on those parasitics reached -46.34 ps (TNS -8.23 ns) by its own estimate. The repair at global route loses what it gains once cells are legalized and the changed nets routed again (pass E: -66.42 ps before, -128.66 ps after), which is not yet traced; the route of record r40 therefore started from the global route before repair.
+- Hold. -39.51 ps at FF in func and shift on the converged route (60 endpoints): scan shifts between two copies of one register clock gate, clocked 123 ps apart. The last-repair stage's hold repair reached +6.70 ps with 102 buffers by its own estimate, not yet judged by sign-off.
+- Electrical. 1,701 pins over the slew limit at SS on the converged route, led by the loads of the block's two shared ties (12.77 ns): pass D's tree predates the tie repair (70f9c22), so the last-repair stage now repairs ties too (3e0c85e) and gave each of the 234 loads its own tie; 11 pins over their capacitance limit.
+- Global-route repair. Pass D's repair stopped with GRT-0183 (a heap underflow in the global router's 3D maze route). Pass E built the tree without non-default rules (6e65cfc) and its repair went through, in that one run.
+- Routing group and clocks group on the converged route: running at landing, see signoff/pending.
 - Mutants: 25 of 30 against 26 (control 20 of 20). The five survivors change only the payload of a DRAM command that is not valid, or no output, or need more events than the bench's time budget (runs/r34_mutant_tests.rst). The RTL's idle-gate assertions catch two of them in RTL runs, but the mutant runs simulate a flattened module without internal names or assertions, so no check inside the block counts there (runs/r38_mutant_idle_gates.rst).
 - The late change: its ECO stage on the placed frozen database keeps 99.15% of the frozen cells in place, adds the 148 new flops into the chains, reads -6.48 ps (+1.23 ps on the new paths) and passes sign-off's bench, rtl, equiv, frozen, placement and goals (runs/r33_eco_new_registers.rst); its routed start, GDS, hand-off views and sign-off timing wait for the repaired frozen route. The view targets for both databases (`make views`, `make eco-views`) were tried on stand-ins only (doc/integration.rst).
+- A full pass takes longer than a session: synthesis to the global route about 2 h 30 min, the detailed route 3 h 34 min, the last repair and sign-off over 2 h.
 
 ## Targets and results
 
-Figures in the table come from runs in scratch clones at the commits named; each run has its record under runs/. The whole `signoff run` figures come from the first full pass of 96396ab (record r19); pass C's converged route (record r37) has been judged by sign-off's timing group only.
+Figures in the table come from runs in scratch clones at the commits named; each run has its record under runs/. Sign-off's figures on the current design come from pass D's converged route before the last repair (record r40, RTL 1f282fa, route stage of b28d3ba), judged group by group; the whole `signoff run` figures come from the first full pass of 96396ab (record r19).
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| clock (clk) | 941 ps at SS, 0.63 V, 100 C | pass D: -47.83 ps placed, -128.8 ps at the end of the tree's repair, -67.61 ps on the global route before repair; pass B: -40.33 ps placed; -104.52 ps after the tree; on the resistance-aware global routes -99.01 ps before repair and -152.24 ps after repair and its incremental route; -242.71 ps at sign-off on pass C's converged route, without the last repair (-248.98 ps after the router's first iteration; -738 ps on the first full pass) | pass D (runs/r39_pass_d.rst, 1f282fa, flow of f255ba6 and 98858a9); pass B at 1f282fa (runs/r32_integrated_passes.rst); r35; pass C (runs/r37_pass_c_route_converges.rst, 1f282fa, flow of 15cf43f); r19 at 96396ab |
-| hold | 10 ps uncertainty at FF | pass D: -37.86 ps at the end of the tree's hold repair, -22.59 ps on the global route before repair; pass B: -54.18 ps after the tree (TNS -0.20 ns) with the kit's hold cells; -41.85 ps on the resistance-aware global routes (hold repair there is off); -52.3 ps at sign-off on pass C's converged route in func and shift, 29 endpoints (-137 and -192 ps on the first full pass) | r39; pass B at 1f282fa; r35; r37; r19 at 96396ab |
-| routing | M1 to M7 for signals | pass D: global route without overflow (30 extra iterations), first detailed iteration on 14-gcell workers 37,494 violations at 32.4 GB without swap, not converged at landing; global route without overflow at 0.15 on M4 to M7, resistance-aware (r35); detailed route converged in 49 iterations to 3 violations (M4 spacing at the abutted macro stacks), 46.7 GiB and about 17 GB of swap (pass C); 57,103 after the first iteration of the first full pass | r39 (1f282fa, route stage of 98858a9); runs/r37_pass_c_route_converges.rst (1f282fa, flow of 15cf43f); r19 at 96396ab |
+| clock (clk) | 941 ps at SS, 0.63 V, 100 C | pass D: -116.83 ps at sign-off on the converged route before the last repair (2,418 endpoints, -73.15 ns), output setup -79.56 ps; -46.34 ps after the last repair by its own estimate, not yet judged by sign-off; -47.83 ps placed, -128.8 ps after the tree, -67.61 ps on the global route before repair; pass E: -94.91 ps after the tree, -66.42 ps on the global route before repair and -128.66 ps after; pass C: -242.71 ps at sign-off on its converged route; first full pass -738 ps | pass D (runs/r40_pass_d_route_converges.rst, 1f282fa, route stage of b28d3ba, last repair of 6e65cfc; runs/r39_pass_d.rst); pass E (r40, flow of 6e65cfc); pass C (runs/r37_pass_c_route_converges.rst); r19 at 96396ab |
+| hold | 10 ps uncertainty at FF | pass D: -39.51 ps at sign-off on the converged route in func and shift (60 endpoints), +6.70 ps after the last repair by its own estimate (102 buffers), not yet judged by sign-off; -37.86 ps at the end of the tree's hold repair; pass C -52.3 ps at sign-off; first full pass -137 and -192 ps | r40 and r39 (1f282fa); r37; r19 at 96396ab |
+| routing | M1 to M7 for signals | pass D: global route without overflow (30 extra iterations), detailed route converged to 0 violations in 4 iterations (3 h 34 min on 12 threads, 37.0 GiB peak, no swap); sign-off's routing group running at landing; pass E: global route without overflow after 15 extra iterations; pass C converged to 3 violations at 46.7 GiB with about 17 GB of swap | r40 (1f282fa, route stage of b28d3ba); r39; r37 |
 | sustained throughput | 68.0 GB/s | 68.01 GB/s | bench `+test=workload`, `make ci` at 53bc878 |
 | elided read latency | 7 cycles | 7 cycles worst, 6 best | every bench run with elided reads |
 | cells | about 50,000 planned, 150,000 size bar | 100,099 logic cells (17,841 um2) at TRACKER_ENTRIES 8 | synthesis of passes B and D at 1f282fa |
@@ -42,7 +44,7 @@ Figures in the table come from runs in scratch clones at the commits named; each
 | late change | 95% of frozen cells unmoved | 99.15% (placed trial of the current patch, -6.48 ps, new paths +1.23 ps; not routed) | runs/r33_eco_new_registers.rst (bf0e1b9) |
 | SLVT share | at most 25% of cells | 0.0% after synthesis; 2.9% on the first full pass's final netlist | pass B; r19 |
 | IR drop | 3% of 0.70 V | 2.38% on VDD and 2.40% on VSS at sign-off (ir passes; register-file grid of r29); early look 1.80% and 2.17%; 4.22% and 4.92% on the first full pass (old grid) | `signoff run --only routing,grid,macros,placement,ir` on pass C (runs/r36_pass_c_detailed_route.rst); r29; r19 |
-| DRC, LVS | clean | DRC: 3 of 22 items pass on 143 of 714 windows; LVS: 2,618 shorts (first full pass) | r19 at 96396ab |
+| DRC, LVS | clean | pass D's converged route before the last repair: sign-off's drc passes (the deck on 143 of the die's 714 windows; 153,539 markers in 16 rules that stock blocks break too are not judged) and lvs passes (metal and vias traced to the cells' pins; ASAP7 has no LVS deck); first full pass: 3 of 22 drc items, 2,618 shorts | r40 (1f282fa); r19 at 96396ab |
 
 Open items with their figures are in `signoff/pending`; every run and its record is in [runs/](runs/index.rst).
 
