@@ -86,7 +86,10 @@ Sign-off on the routed database
 
 The last-repair stage ran with ``FIX_REPAIR=0`` and the finishing stage
 (7 min, 5.3 GiB) wrote the GDS, netlists and SPEF. Its design area is
-39,822 um2 at 59% utilization.
+39,822 um2 at 59% utilization. Sign-off then ran in three parts beside each
+other: ``--only slack,clocks,electrical,parasitics,corners -j 4``,
+``--only routing,antenna,placement,macros,grid -j 2`` and
+``--only drc,lvs -j 4``, each with its own ``--out``.
 
 .. list-table::
    :header-rows: 1
@@ -95,16 +98,72 @@ The last-repair stage ran with ``FIX_REPAIR=0`` and the finishing stage
      - result
    * - lvs
      - every item passes (7 of 8; the eighth is the pending row zpe:lvs,
-       under which nothing fails any more); 285 s. Sign-off notes that
-       ASAP7 has no LVS deck, so the GDS's metal and vias were traced to
-       the cells' pins, and that the macros are black boxes taken as their
-       LEF pins.
+       under which nothing fails any more, so the row is removed); 285 s.
+       Sign-off notes that ASAP7 has no LVS deck, so the GDS's metal and
+       vias were traced to the cells' pins, and that the macros are black
+       boxes taken as their LEF pins.
+   * - drc
+     - every item passes (3 of 4; the fourth is the pending row zpe:drc,
+       removed likewise); 1,420 s. The deck ran on 143 of the die's 714
+       windows, as sign-off draws them; 153,539 markers lie in 16 rules
+       that stock blocks break too and are not judged.
    * - placement
      - pass, 4 of 4 (168 s)
    * - grid
      - pass, 7 of 7 (333 s)
    * - antenna
      - N/A: the kit has no antenna rules
+   * - parasitics
+     - pass, 3 of 3
+   * - corners
+     - pass, 11 of 11 (one set of RC rules serves the slow and the fast
+       corner)
+   * - slack
+     - open, 34 of 42 items pass (1,752 s). Setup func SS -116.83 ps, 2,418
+       of 75,408 endpoints, -73.15 ns in all; output setup -79.56 ps at
+       ``s2m_drs_data[397]``, 80 of 1,239 endpoints; hold -39.51 ps at FF
+       in func and shift (60 endpoints, -0.39 ns), -24.80 ps at TT (12)
+       and -19.29 ps at SS (6, ``u_host_in.a_rwd[111]`` from
+       ``m2s_rwd_opcode[1]``)
+   * - electrical
+     - open, 1 of 13 items pass: 1,701 pins over the 320 ps slew limit at
+       SS (969 at TT, 800 at FF), worst 12.77 ns at ``_168679_/A``, the
+       loads of the two shared ties; 11 pins over their capacitance limit,
+       worst ``u_pipeline.ev[140]/QN`` 55.16 fF against 46.08 fF
+
+The worst setup path (func, SS; clock buffers left out) runs from the
+tracker's page register through the page compare into a leaf-data macro's
+address, and the macro is clocked 100 ps ahead of the register::
+
+    u_pipeline.t_page[24]$_DFF_P_/CLK              0.6206 (launch)
+      .../QN (SDFHx1, 23.8 fF, slew 308 ps)        +0.1787   0.7993
+      place13412/Y (BUFx5)                         +0.0729   0.8722
+      _119286_/Y (XNOR2x2)                         +0.0490   0.9212
+      _119289_/Y (OR3x1)                           +0.0329   0.9542
+      _119295_/Y (OR5x2, 23.4 fF)                  +0.0908   1.0450
+      _119296_/Y (AO21x1)                          +0.0694   1.1143
+      ... 14 more cells and buffers ...
+      place7583/Y (BUFx6f, 27.0 fF)                +0.0226   1.4925
+    u_leaf_data_7.u_macro/addr_in[3]               +0.0261   1.5186 (arrival)
+    u_leaf_data_7.u_macro/clk                                1.4621 (capture, 0.5211 after the edge)
+    data required time (setup 50 ps, uncertainty 28 ps, CRPR +17.7 ps)  1.4018
+    slack                                                   -0.1168
+
+The worst hold path (func and shift, FF) is a scan shift between two copies
+of one register clock gate (``_168646__copy_1`` and ``_168646_``), whose
+registers are clocked 123 ps apart::
+
+    u_pipeline.u_pattern.held_data[558]$_DFF_P_/CLK   0.2865 (launch)
+      .../QN (SDFHx1)                              +0.0337   0.3202
+      hold20030/Y (HB4xp67)                        +0.0474   0.3677
+    u_pipeline.u_pattern.held_data[553]$_DFF_P_/SI           0.3678 (arrival)
+    u_pipeline.u_pattern.held_data[553]$_DFF_P_/CLK          0.4094 (capture)
+    data required time (hold 5.4 ps, uncertainty 10 ps, CRPR -17.5 ps)  0.4073
+    slack                                                   -0.0395
+
+The finishing stage's own report read -3,579 ps, from ``scan_en``: unlike
+sign-off's modes and the repair stages, it neither holds scan_en by case
+analysis nor cuts its setup, so its slack is not a sign-off figure.
 
 Last repair on the routed database
 ----------------------------------
@@ -113,7 +172,8 @@ The last-repair stage of 6e65cfc ran on the routed database with the
 finishing stage's SPEF standing in for sign-off's parasitics. Both come
 from OpenROAD's extraction with the kit's one rules file; sign-off's own
 timing run had not finished when the stage started. Its first report read
--116.83 ps and hold -39.51 ps.
+-116.83 ps and hold -39.51 ps, the figures that sign-off's own timing run
+gave later on the same database.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +249,6 @@ alone do not restore the router's parasitics; it is not used.
 Not run
 -------
 
-Sign-off's timing, routing and drc groups on the routed database, and the
-finishing stage and sign-off on the repaired one, had not finished when
-this record was written; figures that came in later are added below with
-their times.
+Sign-off's routing, macros and clocks groups on the routed database, and
+the finishing stage and sign-off on the repaired one, had not finished when
+this record was written; figures that came in later are added below.
