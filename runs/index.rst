@@ -445,7 +445,7 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - -73.15
      - -39.51 at sign-off (FF, func and shift)
      - 0
-     - 0 router violations; sign-off drc passes (143 of 714 windows), lvs passes
+     - 0 router violations; sign-off routing, drc (143 of 714 windows) and lvs pass
      - 39,822 (design area, 59%)
      - 37.0 GiB (GNU time), no swap
      - r40_pass_d_route_converges.rst

@@ -107,6 +107,14 @@ other: ``--only slack,clocks,electrical,parasitics,corners -j 4``,
        removed likewise); 1,420 s. The deck ran on 143 of the die's 714
        windows, as sign-off draws them; 153,539 markers lie in 16 rules
        that stock blocks break too and are not judged.
+   * - routing
+     - every item passes (6 of 7; the seventh is the pending row
+       zpe:routing, removed likewise); 2,024 s. Sign-off notes that nets
+       with a non-default rule were held to the LEF's spacing, not to that
+       rule's. Its figures: die 70,136 um2, core 67,803 um2, cell area
+       25,812 um2, wire length 1,850,700 um.
+   * - macros
+     - pass, 23 of 23 (2,024 s)
    * - placement
      - pass, 4 of 4 (168 s)
    * - grid
@@ -249,6 +257,6 @@ alone do not restore the router's parasitics; it is not used.
 Not run
 -------
 
-Sign-off's routing, macros and clocks groups on the routed database, and
-the finishing stage and sign-off on the repaired one, had not finished when
-this record was written; figures that came in later are added below.
+Sign-off's clocks group on the routed database, and the finishing stage
+and sign-off on the repaired one, had not finished when this record was
+written.
