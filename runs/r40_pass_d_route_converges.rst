@@ -173,6 +173,30 @@ The finishing stage's own report read -3,579 ps, from ``scan_en``: unlike
 sign-off's modes and the repair stages, it neither holds scan_en by case
 analysis nor cuts its setup, so its slack is not a sign-off figure.
 
+Project checks on the routed database
+-------------------------------------
+
+Run in the clone on the finishing stage's database (HEAD 86e3880 for the
+scripts), with the chains file of pass D's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/check_slvt``
+     - 1,747 of 134,718 cells SLVT (1.3%, limit 25%)
+   * - ``make check-clocks``
+     - PASS, on the extracted parasitics. clk: 4,893 buffers and
+       inverters, 579 clock gates, 36,334 sinks; register insertion (rise)
+       452.5 to 685.6 ps at SS, 338.7 to 520.0 ps at TT and 275.0 to
+       430.8 ps at FF, 233.1, 181.4 and 155.9 ps apart
+   * - ``make check-scan-shift``
+     - PASS, 12 chains shifted at 100 MHz on the routed netlist
+   * - ``make check-reset-sim``
+     - PASS, 10 control outputs known in each of 600 cycles after release
+       (an RTL check; it does not read the layout)
+
 Last repair on the routed database
 ----------------------------------
 
