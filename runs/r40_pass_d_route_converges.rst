@@ -196,6 +196,11 @@ scripts), with the chains file of pass D's placement:
    * - ``make check-reset-sim``
      - PASS, 10 control outputs known in each of 600 cycles after release
        (an RTL check; it does not read the layout)
+   * - ``make check-idle-power``
+     - PASS, 5.7%: idle standard-cell power 3.882 mW against the
+       workload's 68.636 mW (limit 15%), at TT on the routed netlist with
+       the extracted parasitics (``zpe_typical.spef``) and the propagated
+       tree
 
 Last repair on the routed database
 ----------------------------------

@@ -12,7 +12,7 @@ The picture is pass D's GDS after its converged detailed route, before the last 
 
 Not signed off, and release 1.0 is not declared. Pass D of the current design (RTL 1f282fa, floorplan of 1c9d8dd) now has a detailed route with 0 router violations, reached in four iterations at a peak of 37.0 GiB without swap (record r40). On that routed database, before the last repair, sign-off's routing, lvs and drc groups pass (drc on 143 of the die's 714 windows, as sign-off draws them), and so do macros, placement, grid, parasitics and corners; slack (-116.83 ps setup, -39.51 ps hold) and electrical (the two shared ties and 11 capacitance pins) are open. The last-repair stage then ran on that database and reached -46.34 ps and hold +6.70 ps by its own estimate; sign-off had not judged its result when these figures were written. No whole `signoff run` has judged the current design. The last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
 
-What is closed: the specification and review table (doc/design_review.rst), the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, the early sign-off run on the placement, the register comparison with the RTL, the crossings check, the late change's specification and bench (runs/r30_late_change_and_eco_stage.rst) and its placed ECO trial; sign-off's IR drop and macro checks on pass C's routed database (record r36); on pass D's converged route (record r40) the detailed route itself (0 violations, no swap) and sign-off's routing, lvs, drc, macros, placement, grid, parasitics and corners groups; on pass D's converged route (record r40) the project's clock report with extracted parasitics, the scan shift through all 12 chains on the routed netlist and the SLVT share (1.3%); the four-state reset run (RTL); and idle power (5.6%) on pass D's tree (record r39). The gate-level bench, equivalence with the synthesized netlist and power were last run on the first full pass's final netlist.
+What is closed: the specification and review table (doc/design_review.rst), the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, the early sign-off run on the placement, the register comparison with the RTL, the crossings check, the late change's specification and bench (runs/r30_late_change_and_eco_stage.rst) and its placed ECO trial; sign-off's IR drop and macro checks on pass C's routed database (record r36); on pass D's converged route (record r40) the detailed route itself (0 violations, no swap) and sign-off's routing, lvs, drc, macros, placement, grid, parasitics and corners groups; on pass D's converged route (record r40) the project's clock report with extracted parasitics, the scan shift through all 12 chains on the routed netlist, the SLVT share (1.3%) and idle power with extracted parasitics (5.7%); and the four-state reset run (RTL). These ran on the database before the last repair; the final layout is the repaired one. The gate-level bench, equivalence with the synthesized netlist and power were last run on the first full pass's final netlist.
 
 What is open, each with its figures in `signoff/pending`:
 
@@ -40,7 +40,7 @@ Figures in the table come from runs in scratch clones at the commits named; each
 | outline | 1.6:1 at 46% | die 334.746 x 209.520 um, core 330.426 x 205.200 um at 46%, frozen; 58% after the tree | runs/r13_rtl_freeze.rst; pass B |
 | coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | `make ci` at 53bc878 |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | runs/r38_mutant_idle_gates.rst (f255ba6) |
-| idle power | 15% of the workload's | 5.6% (3.503 of 62.092 mW; tree database, placement parasitics) | `make check-idle-power` on pass D's tree (r39, flow of f255ba6) |
+| idle power | 15% of the workload's | 5.7% (3.882 of 68.636 mW) on pass D's routed netlist with extracted parasitics, before the last repair; 5.6% on pass D's tree | `make check-idle-power` on pass D's routed database (r40, scripts of 86e3880) and tree (r39) |
 | late change | 95% of frozen cells unmoved | 99.15% (placed trial of the current patch, -6.48 ps, new paths +1.23 ps; not routed) | runs/r33_eco_new_registers.rst (bf0e1b9) |
 | SLVT share | at most 25% of cells | 1.3% (1,747 of 134,718) on pass D's routed netlist before the last repair; 0.0% after synthesis | r40 (1f282fa); pass B |
 | IR drop | 3% of 0.70 V | 2.38% on VDD and 2.40% on VSS at sign-off (ir passes; register-file grid of r29); early look 1.80% and 2.17%; 4.22% and 4.92% on the first full pass (old grid) | `signoff run --only routing,grid,macros,placement,ir` on pass C (runs/r36_pass_c_detailed_route.rst); r29; r19 |
