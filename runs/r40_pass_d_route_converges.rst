@@ -275,6 +275,14 @@ figures as pass D's tree: 4,893 buffers and inverters, 579 gates, 36,334
 sinks, register insertion 478.9 to 707.7 ps at SS and 292.1 to 442.8 ps
 at FF.
 
+The stage's worst path after the repair starts where sign-off's worst path
+on pass D's route starts, at the tracker's page register, and ends in the
+pipeline's ``d_view[260]``: the page compare (XNOR2, OR4) reaches an OR4x2
+that drives 34.1 fF with 159 ps of slew, and the AOI21x1 after it takes
+135 ps; 27 cells in all. The tracker's page compare thus leads both the
+leaf-data macro address and ``d_view``, as the leaf-tag read data into
+``d_view`` led pass D's placement (record r39).
+
 That the fault of record r39 is gone is shown by this one run only. The
 stage's own figures say that the repair at global route loses what it gains
 once the cells are legalized and the changed nets routed again (pass E
