@@ -279,7 +279,7 @@ The stage's worst path after the repair starts where sign-off's worst path
 on pass D's route starts, at the tracker's page register, and ends in the
 pipeline's ``d_view[260]``: the page compare (XNOR2, OR4) reaches an OR4x2
 that drives 34.1 fF with 159 ps of slew, and the AOI21x1 after it takes
-135 ps; 27 cells in all. The tracker's page compare thus leads both the
+135 ps; 22 cells follow the register. The tracker's page compare thus leads both the
 leaf-data macro address and ``d_view``, as the leaf-tag read data into
 ``d_view`` led pass D's placement (record r39).
 
