@@ -291,6 +291,14 @@ r35); why is not yet traced. An attempt to time the saved route again with
 its guides read back gave +6.71 ps, which cannot be right, since the guides
 alone do not restore the router's parasitics; it is not used.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 86e3880 with an empty HOME passed (5
+passed, 0 failed) in 55 minutes at low priority beside the last-repair stage
+and sign-off's runs. Its mutants group stayed open at 25 of 30, as
+signoff/pending states, and the placement read -47.83 ps.
+
 Not run
 -------
 
