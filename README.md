@@ -10,9 +10,9 @@ The picture is pass D's GDS after its converged detailed route, before the last 
 
 ## Status
 
-Not signed off, and release 1.0 is not declared. Pass D of the current design (RTL 1f282fa, floorplan of 1c9d8dd) now has a detailed route with 0 router violations, reached in four iterations at a peak of 37.0 GiB without swap (record r40). On that routed database, before the last repair, sign-off's routing, lvs and drc groups pass (drc on 143 of the die's 714 windows, as sign-off draws them), and so do macros, placement, grid, parasitics and corners; slack (-116.83 ps setup, -39.51 ps hold) and electrical (the two shared ties and 11 capacitance pins) are open. The last-repair stage then ran on that database and reached -46.34 ps and hold +6.70 ps by its own estimate; sign-off had not judged its result when these figures were written. No whole `signoff run` has judged the current design. The last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
+Not signed off, and release 1.0 is not declared. Pass D of the current design (RTL 1f282fa, floorplan of 1c9d8dd) now has a detailed route with 0 router violations, reached in four iterations at a peak of 37.0 GiB without swap (record r40). On that routed database, before the last repair, sign-off's routing, lvs and drc groups pass (drc on 143 of the die's 714 windows, as sign-off draws them), and so do macros, placement, grid, parasitics and corners; slack (-116.83 ps setup, -39.51 ps hold) and electrical (the two shared ties and 11 capacitance pins) are open. The last-repair stage then ran on that database and reached -46.34 ps and hold +6.70 ps by its own estimate; its incremental route (23,459 violations after its first step) was still running at landing, so sign-off has not judged the repaired database. No whole `signoff run` has judged the current design. The last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
 
-What is closed: the specification and review table (doc/design_review.rst), the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, the early sign-off run on the placement, the register comparison with the RTL, the crossings check, the late change's specification and bench (runs/r30_late_change_and_eco_stage.rst) and its placed ECO trial; sign-off's IR drop and macro checks on pass C's routed database (record r36); on pass D's converged route (record r40) the detailed route itself (0 violations, no swap) and sign-off's routing, lvs, drc, macros, placement, grid, parasitics and corners groups; on pass D's converged route (record r40) the project's clock report with extracted parasitics, the scan shift through all 12 chains on the routed netlist, the SLVT share (1.3%) and idle power with extracted parasitics (5.7%); and the four-state reset run (RTL). These ran on the database before the last repair; the final layout is the repaired one. The gate-level bench, equivalence with the synthesized netlist and power were last run on the first full pass's final netlist.
+What is closed: the specification and review table (doc/design_review.rst), the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, the early sign-off run on the placement, the register comparison with the RTL, the crossings check, the late change's specification and bench (runs/r30_late_change_and_eco_stage.rst) and its placed ECO trial; sign-off's IR drop and macro checks on pass C's routed database (record r36); on pass D's converged route (record r40) the detailed route itself (0 violations, no swap) and sign-off's routing, lvs, drc, macros, placement, grid, parasitics and corners groups, and the project's clock report with extracted parasitics, the scan shift through all 12 chains on the routed netlist, the SLVT share (1.3%) and idle power with extracted parasitics (5.7%); and the four-state reset run (RTL). These ran on the database before the last repair; the final layout is the repaired one. The gate-level bench, equivalence with the synthesized netlist and power were last run on the first full pass's final netlist.
 
 What is open, each with its figures in `signoff/pending`:
 
