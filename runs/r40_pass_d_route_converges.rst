@@ -233,7 +233,10 @@ gave later on the same database.
      - 6,697 cells added, resized or moved; largest move 20.2 um
    * - incremental route
      - 13,371 nets rerouted; the global router's incremental route passed
-       without GRT-0183
+       without GRT-0183; the detailed router's first step (incremental
+       ripup, 14-gcell workers) took about 55 minutes, routed them and left
+       23,459 violations; the first marker iteration after it was at 30%
+       with 18,132 when this record was written
 
 Pass E: the tree without routing rules and the global-route repair
 ------------------------------------------------------------------
