@@ -234,7 +234,7 @@ gave later on the same database.
    * - incremental route
      - 13,371 nets rerouted; the global router's incremental route passed
        without GRT-0183; the detailed router's first step (incremental
-       ripup, 14-gcell workers) took about 55 minutes, routed them and left
+       ripup, 14-gcell workers) took 41 min 53 s (peak 33.0 GB), routed them and left
        23,459 violations; the first marker iteration after it was at 30%
        with 18,132 when this record was written
 
