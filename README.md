@@ -10,7 +10,7 @@ The picture is pass D's GDS after its converged detailed route, before the last 
 
 ## Status
 
-Not signed off, and release 1.0 is not declared. Pass D of the current design (RTL 1f282fa, floorplan of 1c9d8dd) now has a detailed route with 0 router violations, reached in four iterations at a peak of 37.0 GiB without swap (record r40). On that routed database, before the last repair, sign-off's routing, lvs and drc groups pass (drc on 143 of the die's 714 windows, as sign-off draws them), and so do macros, placement, grid, parasitics and corners; slack (-116.83 ps setup, -39.51 ps hold) and electrical (the two shared ties and 11 capacitance pins) are open. The last-repair stage then ran on that database and reached -46.34 ps and hold +6.70 ps by its own estimate; its incremental route (23,459 violations after its first step) was still running at landing, so sign-off has not judged the repaired database. No whole `signoff run` has judged the current design. The last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
+Not signed off, and release 1.0 is not declared. Pass D of the current design (RTL 1f282fa, floorplan of 1c9d8dd) now has a detailed route with 0 router violations, reached in four iterations at a peak of 37.0 GiB without swap (record r40). On that routed database, before the last repair, sign-off's routing, lvs and drc groups pass (drc on 143 of the die's 714 windows, as sign-off draws them), and so do macros, placement, grid, parasitics and corners; slack (-116.83 ps setup, -39.51 ps hold) and electrical (the two shared ties and 11 capacitance pins) are open. The last-repair stage then ran on that database and reached -46.34 ps and hold +6.70 ps by its own estimate; its incremental route (23,459 violations after its first step) was still running when these figures were written, so sign-off has not judged the repaired database. No whole `signoff run` has judged the current design. The last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
 
 What is closed: the specification and review table (doc/design_review.rst), the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, the early sign-off run on the placement, the register comparison with the RTL, the crossings check, the late change's specification and bench (runs/r30_late_change_and_eco_stage.rst) and its placed ECO trial; sign-off's IR drop and macro checks on pass C's routed database (record r36); on pass D's converged route (record r40) the detailed route itself (0 violations, no swap) and sign-off's routing, lvs, drc, macros, placement, grid, parasitics and corners groups, and the project's clock report with extracted parasitics, the scan shift through all 12 chains on the routed netlist, the SLVT share (1.3%) and idle power with extracted parasitics (5.7%); and the four-state reset run (RTL). These ran on the database before the last repair; the final layout is the repaired one. The gate-level bench, equivalence with the synthesized netlist and power were last run on the first full pass's final netlist.
 
@@ -20,10 +20,10 @@ What is open, each with its figures in `signoff/pending`:
 - Hold. -39.51 ps at FF in func and shift on the converged route (60 endpoints): scan shifts between two copies of one register clock gate, clocked 123 ps apart. The last-repair stage's hold repair reached +6.70 ps with 102 buffers by its own estimate, not yet judged by sign-off.
 - Electrical. 1,701 pins over the slew limit at SS on the converged route, led by the loads of the block's two shared ties (12.77 ns): pass D's tree predates the tie repair (70f9c22), so the last-repair stage now repairs ties too (3e0c85e) and gave each of the 234 loads its own tie; 11 pins over their capacitance limit.
 - Global-route repair. Pass D's repair stopped with GRT-0183 (a heap underflow in the global router's 3D maze route). Pass E built the tree without non-default rules (6e65cfc) and its repair went through, in that one run.
-- Clocks group on the converged route: running at landing, see signoff/pending.
+- Clocks: sign-off's clocks group on the converged route had not finished when these figures were written; see signoff/pending.
 - Mutants: 25 of 30 against 26 (control 20 of 20). The five survivors change only the payload of a DRAM command that is not valid, or no output, or need more events than the bench's time budget (runs/r34_mutant_tests.rst). The RTL's idle-gate assertions catch two of them in RTL runs, but the mutant runs simulate a flattened module without internal names or assertions, so no check inside the block counts there (runs/r38_mutant_idle_gates.rst).
 - The late change: its ECO stage on the placed frozen database keeps 99.15% of the frozen cells in place, adds the 148 new flops into the chains, reads -6.48 ps (+1.23 ps on the new paths) and passes sign-off's bench, rtl, equiv, frozen, placement and goals (runs/r33_eco_new_registers.rst); its routed start, GDS, hand-off views and sign-off timing wait for the repaired frozen route. The view targets for both databases (`make views`, `make eco-views`) were tried on stand-ins only (doc/integration.rst).
-- A full pass takes longer than a session: synthesis to the global route about 2 h 30 min, the detailed route 3 h 34 min, the last repair and sign-off over 2 h.
+- A full pass takes over eight hours: synthesis to the global route about 2 h 30 min, the detailed route 3 h 34 min, the last repair and sign-off over 2 h.
 
 ## Targets and results
 
