@@ -6,9 +6,10 @@
 # pass C, 10% of the first of them took 7 min 47 s (record r37). Here the
 # router runs step by step instead. Its first step, in incremental ripup mode
 # (3) on 14-gcell workers, routes only the nets without wires and finds the
-# violations; the router's own table (flow/route_table.tcl) then rips up
-# around the markers, and the route ends at the first iteration without
-# violations. On a small block with the wires of 62 of its nets destroyed,
+# violations; steps on 14-gcell workers that rip up around the markers
+# follow while many are left (see coarse_steps below), then the router's own
+# table (flow/route_table.tcl), and the route ends at the first iteration
+# without violations. On a small block with the wires of 62 of its nets destroyed,
 # the first step routed them and left 7 violations, which the next step
 # removed.
 #
@@ -22,10 +23,31 @@
 # stops the stage.
 source flow/route_table.tcl
 
+# While more than 8,000 violations are left, the steps that rip up around
+# markers run on 14-gcell workers, as the full reroutes of flow/route.tcl.
+# The router's table works on 7-gcell workers and holds a rule checker for
+# each worker with a marker until its batch ends: its first step peaked at
+# 35.9 GB with 7,787 violations on pass D's route (record r40), and on the
+# last repair of that route, with 23,459 violations, it had reached 44.0 GB
+# at 20% when the machine ran out of memory (record r41).
+set coarse_marker_limit 8000
+proc coarse_steps {} {
+  return {
+    {14 0 8 8 32 16 0.950 0 0}
+    {14 -7 8 8 32 16 0.950 0 0}
+    {14 -3 8 8 32 16 0.950 0 0}
+  }
+}
+
 proc incremental_route_steps {args} {
   detailed_route -single_step_dr {*}$args
   drt::step_dr 14 0 3 8 8 8 0.950 3 0
   puts "incremental route: [drt::detailed_route_num_drvs] violations after the first step"
+  foreach step [coarse_steps] {
+    if {[drt::detailed_route_num_drvs] <= $::coarse_marker_limit} break
+    drt::step_dr {*}$step
+    puts "incremental route: step {$step} leaves [drt::detailed_route_num_drvs] violations"
+  }
   foreach step [router_table] {
     if {[drt::detailed_route_num_drvs] == 0} break
     drt::step_dr {*}$step

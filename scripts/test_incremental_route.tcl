@@ -49,6 +49,22 @@ if {[lindex $::steps 0] ne {14 0 3 8 8 8 0.950 3 0} || [lindex $::steps 1] ne [l
   error "test: the router's steps were $::steps"
 }
 
+# With many markers left, the steps on 14-gcell workers run first, until
+# the count is at or below the limit: 20,000, 9,000, 5,000 and then none
+# after the first four steps.
+set ::steps {}
+set ::counts {20000 9000 5000 0}
+proc drt::detailed_route_num_drvs {} {
+  return [lindex $::counts [expr {[llength $::steps] - 1}]]
+}
+proc detailed_route {args} {}
+incremental_detailed_route $log -verbose 1
+set expected [list {14 0 3 8 8 8 0.950 3 0} [lindex [coarse_steps] 0] [lindex [coarse_steps] 1] \
+  [lindex [router_table] 0] end]
+if {$::steps ne $expected} {
+  error "test: with many markers the router's steps were $::steps, expected $expected"
+}
+
 proc detailed_route {args} {
   utl::error DRT 1231 {Pin somewhere without a name}
 }
