@@ -35,6 +35,15 @@ if {!$::env(FIX_REPAIR)} {
 # SIGN-OFF PARASITICS
 # signoff extracted the routed database for its own timing run. Its files
 # may use | as the divider, since the flat names hold slashes.
+#
+# The nets that the repair changes lose their extracted parasitics. With no
+# estimate the resizer timed them with wire-load models (EST-0027), and the
+# last repair of pass D's route read -46.34 ps by its own estimate but
+# -188.01 ps at sign-off (record r41). So every net is first estimated from
+# the placement, with the layer RC of flow/rc.tcl, and the extraction read
+# next replaces that estimate on every net it holds; the changed nets are
+# then estimated again from their new placement.
+estimate_parasitics -placement
 foreach {corner name} {slow SS fast FF} {
   set spef build/signoff/zpe-route/parasitics/$name.spef
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -100,7 +109,11 @@ global_route -start_incremental -resistance_aware
 repair_ties fix
 repair_design
 # As in the tree stage, the last-gasp pass is skipped.
-repair_timing -setup -repair_tns $::env(SETUP_REPAIR_PERCENT) -max_passes 50 -skip_last_gasp -verbose
+# Pins are not swapped: a swap changes two nets that are routed, and on
+# pass D's route a swap on the AOI21x1 after the tracker's page compare had
+# its 25.7 fF net routed again at 44.0 fF, which led sign-off's worst path
+# after the repair (record r41).
+repair_timing -setup -repair_tns $::env(SETUP_REPAIR_PERCENT) -max_passes 50 -skip_last_gasp -skip_pin_swap -verbose
 # The hold buffers of this round are held to 2% of the cells, as at global
 # route.
 source flow/hold_cells.tcl
@@ -115,14 +128,54 @@ foreach inst $clock_buffers {
   $inst setDoNotTouch 0
 }
 
+# SAME FOOTPRINT
+# Most resizing only swaps a cell's threshold voltage. The kit's variants of
+# one cell have the same outline, pin shapes and routing obstructions, so the wires
+# on their pins stay valid and the cell keeps its place. The last repair of
+# pass D's route changed 1,057 cells, 917 of them by threshold voltage
+# alone, and rerouted every net on them (13,371 nets in all, record r41).
+set footprints {}
+proc footprint {master} {
+  global footprints
+  set name [$master getName]
+  if {![dict exists $footprints $name]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    # The threshold-voltage implant is drawn as an obstruction on a layer
+    # of its own (RVTN, LVTN and so on), which the router does not see.
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} continue
+      lappend shapes [list obstruction [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set footprints $name [lsort $shapes]
+  }
+  return [dict get $footprints $name]
+}
+proc same_footprint {inst} {
+  global masters db
+  set before [$db findMaster [dict get $masters [$inst getName]]]
+  return [expr {[footprint $before] eq [footprint [$inst getMaster]]}]
+}
+set db [ord::get_db]
+
 # PLACEMENT OF NEW AND RESIZED CELLS
-# Every other cell is locked, so the legalizer moves only what the repair
-# added or resized.
+# Every other cell, and every cell resized within its footprint, is locked,
+# so the legalizer moves only what the repair added or resized to another
+# outline.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName] && ![same_footprint $inst]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -135,10 +188,16 @@ check_placement -verbose
 # WIRES OF TOUCHED NETS
 set touched {}
 set changed 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [dict get $locations $name] eq [$inst getLocation]} continue
+  if {[dict exists $masters $name] && [dict get $locations $name] eq [$inst getLocation]} {
+    if {[dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    if {[same_footprint $inst]} {
+      incr swapped
+      continue
+    }
+  }
   incr changed
   foreach term [$inst getITerms] {
     set net [$term getNet]
@@ -160,7 +219,8 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "fix: $changed cells added, resized or moved, [dict size $touched] nets rerouted"
+puts "fix: $swapped cells resized within their footprint keep their wires;\
+  $changed cells added, resized or moved, [dict size $touched] nets rerouted"
 
 # ROUTING OF TOUCHED NETS
 global_route -end_incremental -resistance_aware -congestion_report_file build/zpe/fix/congestion.rpt
