@@ -35,21 +35,15 @@ if {!$::env(FIX_REPAIR)} {
 # SIGN-OFF PARASITICS
 # signoff extracted the routed database for its own timing run. Its files
 # may use | as the divider, since the flat names hold slashes.
-#
-# The nets that the repair changes lose their extracted parasitics. With no
-# estimate the resizer timed them with wire-load models (EST-0027), and the
-# last repair of pass D's route read -46.34 ps by its own estimate but
-# -188.01 ps at sign-off (record r41). So every net is first estimated from
-# the placement, with the layer RC of flow/rc.tcl, and the extraction read
-# next replaces that estimate on every net it holds; the changed nets are
-# then estimated again from their new placement.
-estimate_parasitics -placement
-foreach {corner name} {slow SS fast FF} {
-  set spef build/signoff/zpe-route/parasitics/$name.spef
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-  sta::set_path_divider /
+proc read_signoff_parasitics {} {
+  foreach {corner name} {slow SS fast FF} {
+    set spef build/signoff/zpe-route/parasitics/$name.spef
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
 }
+read_signoff_parasitics
 
 report_worst_slack -max
 report_tns -max
@@ -107,6 +101,18 @@ remove_fillers
 # round the south band (282 ps on one net, record r35).
 global_route -start_incremental -resistance_aware
 repair_ties fix
+# The nets that the repair changes lose their extracted parasitics. With no
+# estimate the resizer timed them with wire-load models (EST-0027), and the
+# last repair of pass D's route read -46.34 ps by its own estimate but
+# -188.01 ps at sign-off (record r41). So every net is now estimated from
+# the placement, with the layer RC of flow/rc.tcl, and the extraction is
+# read again over that estimate on every net it holds; the nets changed
+# from here on are estimated again from their new placement. The estimate
+# comes after the tie repair: an edit made between the estimate and the
+# repair leaves the estimator's state inconsistent (EST-0104).
+estimate_parasitics -placement
+read_signoff_parasitics
+report_worst_slack -max
 repair_design
 # As in the tree stage, the last-gasp pass is skipped.
 # Pins are not swapped: a swap changes two nets that are routed, and on
