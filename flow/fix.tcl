@@ -118,8 +118,11 @@ repair_design
 # Pins are not swapped: a swap changes two nets that are routed, and on
 # pass D's route a swap on the AOI21x1 after the tracker's page compare had
 # its 25.7 fF net routed again at 44.0 fF, which led sign-off's worst path
-# after the repair (record r41).
-repair_timing -setup -repair_tns $::env(SETUP_REPAIR_PERCENT) -max_passes 50 -skip_last_gasp -skip_pin_swap -verbose
+# after the repair (record r41). Buffers are not removed either, as in the
+# ECO stage: removing one joins two routed nets, and the global router then
+# stopped with GRT-0703 (no segment at the pin position, record r41).
+repair_timing -setup -repair_tns $::env(SETUP_REPAIR_PERCENT) -max_passes 50 -skip_last_gasp -skip_pin_swap \
+  -skip_buffer_removal -verbose
 # The hold buffers of this round are held to 2% of the cells, as at global
 # route.
 source flow/hold_cells.tcl
