@@ -451,15 +451,15 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - r40_pass_d_route_converges.rst
    * - pass D, last repair on the routed database
      - as above, last-repair stage of 6e65cfc by hand, finishing stage's SPEF
-     - repair and incremental route
+     - repair; the incremental route ran out of memory in its second step
      - -46.34 by the repair's own estimate
      - -8.23 by the repair's own estimate
      - +6.70 by the repair's own estimate
      - not reported
-     - see record
+     - 23,459 router violations after the first step
      - not reported
-     - see record
-     - r40_pass_d_route_converges.rst
+     - 46,648,324 kB (GNU time), killed for want of memory
+     - r40_pass_d_route_converges.rst, r41_last_repair_on_the_route.rst
    * - pass E, to global route
      - 1f282fa, flow of 6e65cfc (tree without non-default rules), make grt at nice 19
      - global route and its repair
@@ -471,6 +471,31 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - 36,120 after placement (53%)
      - 6.0 GB (global route)
      - r40_pass_d_route_converges.rst
+   * - pass D, last repair with 14-gcell marker steps
+     - as above, last-repair stage of 99ba5f2 by hand, finishing stage's SPEF
+     - repair, incremental route (0 violations after 8 steps), finishing,
+       sign-off's groups
+     - -188.01 at sign-off (func SS), output -95.90; -46.34 by the repair's
+       own estimate
+     - -75.95
+     - -25.01 at sign-off (FF, func and shift)
+     - not reported
+     - 0 router violations; sign-off routing, drc and lvs pass
+     - 40,387 (design area, 60%)
+     - 42,655,408 kB (GNU time, 40.7 GiB), no swap
+     - r41_last_repair_on_the_route.rst
+   * - pass E, global-route repair traced
+     - as pass E, runs/r41_trace_grt_repair.tcl on its saved route
+     - global route and its repair, step by step
+     - -66.42 before repair, -36.68 after setup repair, -128.66 after the
+       incremental global route
+     - -21.97 after repair
+     - not reported
+     - 0
+     - not run
+     - not reported
+     - 5,967,136 kB (GNU time; held stopped for 1 h 55 min of its 2 h 51 min while the router needed the memory)
+     - r41_last_repair_on_the_route.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst,
 the early IR look on the frozen placement in r16_early_ir_look.rst, and the
@@ -485,4 +510,6 @@ r34_mutant_tests.rst (the outputs while idle and the survivors' tests) and
 r38_mutant_idle_gates.rst (the unit gates at idle in the mutant runs).
 Pass D's project checks on its tree and the CI run of f255ba6 are in
 r39_pass_d.rst; the resumed route on the flow's gcd example and pass E's
-clock report are in r40_pass_d_route_converges.rst.
+clock report are in r40_pass_d_route_converges.rst; the last repair on pass
+D's route, its project checks and the trace of pass E's global-route repair
+are in r41_last_repair_on_the_route.rst.
