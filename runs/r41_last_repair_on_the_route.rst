@@ -112,7 +112,12 @@ Run as in record r40, in three parts beside each other:
        23.04 fF (before the repair 1,701 and 11 pins, led by the shared
        ties' 12.77 ns, which are gone)
    * - clocks
-     - not finished when this record was written
+     - open, 13 of 16 items (6,482 s, most of it in the exceptions audit,
+       about 50 min a mode on one thread): port-register skew 80.86 ps at
+       SS against 47.05 ps (13 of 2,464 port registers; worst
+       ``u_pipeline.u_summary.retire_row[64]`` at 634.9 ps against a mean
+       of 554.0 ps), 62.79 ps at TT (12) and 52.26 ps at FF (1); clock-pin
+       slew at TT 42.2 ps passes (limit 60 ps)
 
 Sign-off's worst setup path after the repair (func, SS; the clock paths
 are left out) runs from a leaf-tag macro's read data into the leaf unit's
@@ -281,5 +286,5 @@ the clock is not one.
 Not run
 -------
 
-The third repair's route and sign-off, and sign-off's clocks group on the
-second repair's database, had not finished when this record was written.
+The third repair's route and sign-off had not finished when this record
+was written.

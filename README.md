@@ -10,7 +10,7 @@ The picture is pass D's GDS after its converged detailed route, before the last 
 
 ## Status
 
-Not signed off, and release 1.0 is not declared. Pass D of the current design (RTL 1f282fa, floorplan of 1c9d8dd) has a converged detailed route (record r40), and the last-repair stage now runs on it to the end: its incremental route reached 0 router violations at a peak of 40.7 GiB without swap, after its marker steps were moved to 14-gcell workers (99ba5f2), where the first attempt had run out of memory (record r41). On that repaired database sign-off's routing, lvs, drc, macros, placement, grid, parasitics and corners groups pass; slack (-188.01 ps setup, -25.01 ps hold) and electrical (701 slew pins, 2 capacitance pins) are open, and the clocks group had not finished. The repair made setup worse (-116.83 ps before it): it timed the nets it changed with wire-load models, read -46.34 ps by its own estimate, and routed every net on a resized cell again, one of them 1.7 times longer. The stage of ae9d59d answers those causes (placement estimate for changed nets, wires kept on threshold-voltage swaps, no pin swaps or buffer removal); its run on the same database was routing when these figures were written. No whole `signoff run` has judged the current design. The last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
+Not signed off, and release 1.0 is not declared. Pass D of the current design (RTL 1f282fa, floorplan of 1c9d8dd) has a converged detailed route (record r40), and the last-repair stage now runs on it to the end: its incremental route reached 0 router violations at a peak of 40.7 GiB without swap, after its marker steps were moved to 14-gcell workers (99ba5f2), where the first attempt had run out of memory (record r41). On that repaired database sign-off's routing, lvs, drc, macros, placement, grid, parasitics and corners groups pass; slack (-188.01 ps setup, -25.01 ps hold), electrical (701 slew pins, 2 capacitance pins) and clocks (port-register skew 80.86 ps against 47.05 ps) are open. The repair made setup worse (-116.83 ps before it): it timed the nets it changed with wire-load models, read -46.34 ps by its own estimate, and routed every net on a resized cell again, one of them 1.7 times longer. The stage of ae9d59d answers those causes (placement estimate for changed nets, wires kept on threshold-voltage swaps, no pin swaps or buffer removal); its run on the same database was routing when these figures were written. No whole `signoff run` has judged the current design. The last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
 
 What is closed: the specification and review table (doc/design_review.rst), the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read), coverage, the frozen outline, the floorplan and scan checks on the placement, the early sign-off run on the placement, the register comparison with the RTL, the crossings check, the late change's specification and bench (runs/r30_late_change_and_eco_stage.rst) and its placed ECO trial; sign-off's IR drop and macro checks on pass C's routed database (record r36); on pass D's database after the last repair (record r41) the detailed route itself (0 violations, no swap) and sign-off's routing, lvs, drc, macros, placement, grid, parasitics and corners groups, and the project's clock report with extracted parasitics, the scan shift through all 12 chains on the routed netlist, the SLVT share (1.9%) and idle power with extracted parasitics (5.7%); and the four-state reset run (RTL). The gate-level bench, equivalence with the synthesized netlist and power were last run on the first full pass's final netlist.
 
@@ -19,7 +19,7 @@ What is open, each with its figures in `signoff/pending`:
 - Setup. Sign-off after the last repair reads -188.01 ps (1,796 endpoints, -75.95 ns): a leaf-tag macro's read data into the leaf unit's row index, through an OR4x2 whose one-load net the repair had rerouted from 25.7 to 44.0 fF; output setup is -95.90 ps at `s2m_drs_data[280]`. Before the repair, on the converged route, it read -116.83 ps (the tracker's page compare into a leaf-data macro's address, with the macro clocked 100 ps early). The repair at global route loses its gain in its incremental global route, not in legalization (pass E traced step by step, record r41: -66.42 ps before, -36.68 ps after setup repair, -128.66 ps after the reroute); the route of record r40 therefore started from the global route before repair.
 - Hold. -25.01 ps at FF in func and shift after the last repair (3 endpoints: a register pair under two copies of the pipeline's unit gate, 58 ps apart, and a scan shift in the pattern buffer), from -39.51 ps on 60 endpoints before it.
 - Electrical. 701 pins over the slew limit at SS after the last repair (worst 775.5 ps) and 2 over their capacitance limit; the shared ties that led before it (12.77 ns) are gone.
-- Clocks: sign-off's clocks group has not finished on a routed database of pass D (its exceptions audit takes about 50 minutes a mode on one thread); the project's clock report passes (register insertion 455.4 to 701.3 ps at SS).
+- Clocks: after the last repair sign-off's clocks group reads port-register skew 80.86 ps at SS against 47.05 ps (13 of 2,464 port registers, led by `u_pipeline.u_summary.retire_row[64]`); clock-pin slew (42.2 ps at TT) passes, and so does the project's clock report (register insertion 455.4 to 701.3 ps at SS).
 - Mutants: 25 of 30 against 26 (control 20 of 20). The five survivors change only the payload of a DRAM command that is not valid, or no output, or need more events than the bench's time budget (runs/r34_mutant_tests.rst). The RTL's idle-gate assertions catch two of them in RTL runs, but the mutant runs simulate a flattened module without internal names or assertions, so no check inside the block counts there (runs/r38_mutant_idle_gates.rst).
 - The late change: on the repaired routed database the ECO stage keeps 99.28% of the frozen cells in place, but the late change's compare into `u_pipeline.r_equal_view` misses by 128.61 ps by the stage's own estimate (its placed trial read +1.23 ps on the new paths, runs/r33_eco_new_registers.rst); the run was stopped before its incremental route, so the ECO has no routed database, GDS, views or sign-off timing (record r41). The view targets for both databases (`make views`, `make eco-views`) were tried on stand-ins only (doc/integration.rst).
 - A full pass takes over ten hours: synthesis to the global route about 2 h 30 min, the detailed route 3 h 34 min, the last repair 2 h 26 min and sign-off's groups over 2 h.
