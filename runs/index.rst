@@ -484,6 +484,18 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - 40,387 (design area, 60%)
      - 42,655,408 kB (GNU time, 40.7 GiB), no swap
      - r41_last_repair_on_the_route.rst
+   * - pass D, last repair with placement estimate and kept wires
+     - as above, last-repair stage of ae9d59d by hand, finishing stage's SPEF
+     - repair and incremental route; 86 router violations after 9 table
+       steps, still routing at this record
+     - -87.79 by the repair's own estimate
+     - -10.13 by the repair's own estimate
+     - -11.52 by the repair's own estimate (2,891 hold buffers, cap reached)
+     - not reported
+     - 86 router violations, still routing
+     - not reported
+     - router's report 42.0 GB
+     - r41_last_repair_on_the_route.rst
    * - pass E, global-route repair traced
      - as pass E, runs/r41_trace_grt_repair.tcl on its saved route
      - global route and its repair, step by step

@@ -203,6 +203,43 @@ The last-repair stage now (ae9d59d):
   that joins two routed nets; the ECO stage skips buffer removal for the
   same reason.
 
+The third repair ran on the same routed database, in a clean clone of
+ae9d59d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ties
+     - 144 TIEHI and 90 TIELO, as before; the report after the estimate and
+       the second read of the extraction gives -116.83 ps, as the first
+       read, so the extraction replaced the estimate
+   * - repair_design
+     - 723 slew and 15 capacitance violations, 399 buffers in 724 nets,
+       38 cells resized
+   * - setup repair
+     - -87.79 ps by its own estimate (TNS -10.13 ns; the second repair's
+       estimate was -46.34 ps), 41 buffers, 830 cells resized (651 by
+       threshold voltage), 27 cloned
+   * - hold repair
+     - reached its 2% cap with 2,891 buffers (the second repair: 102), worst
+       -11.52 ps by its estimate (``u_host_in.a_rwd[111]``)
+   * - legalization
+     - 553 cells resized within their footprint keep their place and wires;
+       3,824 cells added, resized or moved, largest move 21.2 um; 7,345
+       nets rerouted (the second repair: 13,371)
+   * - incremental route
+     - first step 34 min 59 s (router's peak 40.9 GB), 19,103 violations;
+       14-gcell marker steps to 8,286 (55 min 53 s, peak 42.0 GB) and 212;
+       then the router's table, from 177 down to 86 violations after its
+       ninth step, at 22:46, when this record was written
+
+That the hold repair, which now sees the new buffers' nets by their
+placement, spends its whole cap where it used 102 buffers under wire-load
+timing shows how far the second repair's estimate of its changed nets was
+from their routes; sign-off read -25.01 ps of hold after that repair.
+
 Trace of the global-route repair's loss (pass E)
 ------------------------------------------------
 
@@ -286,5 +323,8 @@ the clock is not one.
 Not run
 -------
 
-The third repair's route and sign-off had not finished when this record
-was written.
+The third repair's route had not finished when this record was written,
+so its database has no sign-off figure. runs/r41_quick_timing.tcl (the
+finishing stage's SPEF, functional mode) read -188.01 ps and hold -25.01 ps
+on the second repair's database, the same worst slacks as sign-off; it had
+not run on the third.
