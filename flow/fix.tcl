@@ -233,6 +233,10 @@ puts "fix: $swapped cells resized within their footprint keep their wires;\
 
 # ROUTING OF TOUCHED NETS
 global_route -end_incremental -resistance_aware -congestion_report_file build/zpe/fix/congestion.rpt
+# Checkpoint before the detailed route, which takes over two hours here:
+# the global router's guides are kept in the database, so a route that is
+# stopped can start again from this file.
+write_db build/zpe/fix/zpe_repaired.odb
 incremental_detailed_route build/zpe/fix/route.log -output_drc build/zpe/fix/drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "fix: some nets are not routed"
