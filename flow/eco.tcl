@@ -577,6 +577,56 @@ close $handle
 puts "eco: [llength $new_flops] new flops in the chains, which hold [tcl::mathfunc::min {*}[dict values $chain_lengths]]\
   to [tcl::mathfunc::max {*}[dict values $chain_lengths]] flops"
 
+# CLOCK LEAVES OF THE NEW FLOPS
+# On a routed start each new flop hangs on the leaf net of its nearest
+# sibling, and those leaves were built for the frozen flops alone. On pass
+# D's repaired database one leaf buffer took 104 loads (86.8 fF): the new
+# flops' clock pins saw 375 ps of slew and a clock 124 ps after the leaf
+# buffer's output, and the new compare into u_pipeline.r_equal_view missed
+# by 128.61 ps by the stage's estimate (record r41). So the new flops of
+# each leaf get a leaf buffer of their own, a copy of the leaf's driver on
+# the same input net, placed at their centre: they stay at the leaf's level
+# of the tree, and the frozen flops keep their leaf as it was.
+set new_leaves {}
+if {$routed_start} {
+  set leaf_groups [dict create]
+  foreach inst $new_flops {
+    dict lappend leaf_groups [[$inst findITerm CLK] getNet] $inst
+  }
+  dict for {net flops} $leaf_groups {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "eco: [llength $flops] new flops stay on [$net getName], whose driver is no clock buffer"
+      continue
+    }
+    set index [llength $new_leaves]
+    set leaf [odb::dbInst_create $block [$driver getMaster] eco_clock_leaf_$index]
+    set leaf_net [odb::dbNet_create $block eco_clock_leaf_net_$index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [[$driver findITerm A] getNet]
+    [$leaf findITerm Y] connect $leaf_net
+    set x 0
+    set y 0
+    foreach flop $flops {
+      lassign [$flop getLocation] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+      [$flop findITerm CLK] disconnect
+      [$flop findITerm CLK] connect $leaf_net
+    }
+    $leaf setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+    $leaf setPlacementStatus PLACED
+    lappend new_leaves $leaf
+  }
+  global_connect
+  puts "eco: [llength $new_leaves] new clock leaf buffers for [llength $new_flops] new flops"
+}
+
 # REPAIR OF THE NEW LOGIC
 # Every net that no new cell touches is held, so that repair buffers and
 # sizes along the new logic alone. The frozen cells cannot be held as well,
@@ -756,12 +806,17 @@ foreach net [$block getNets] {
 foreach inst $new_flops {
   dict set touched [[$inst findITerm CLK] getNet] 1
 }
+foreach leaf $new_leaves {
+  dict set touched [[$leaf findITerm A] getNet] 1
+}
 dict for {net -} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental -congestion_report_file build/eco/final/congestion.rpt
+# Checkpoint before the detailed route, as in the last-repair stage.
+write_db build/eco/final/zpe_placed.odb
 incremental_detailed_route build/eco/final/route.log -output_drc build/eco/final/drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
