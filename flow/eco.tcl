@@ -586,20 +586,14 @@ puts "eco: [llength $new_flops] new flops in the chains, which hold [tcl::mathfu
 # by 128.61 ps by the stage's estimate (record r41). So the new flops of
 # each leaf get a leaf buffer of their own, a copy of the leaf's driver on
 # the same input net, placed at their centre: they stay at the leaf's level
-# of the tree, and the frozen flops keep their leaf as it was. A leaf takes
-# at most 12 new flops, as the leaves on the reported paths drive 7 to 13
-# registers: with the 45 new flops of one leaf on a single copy, that copy
-# took 74.6 ps, and the compare into r_equal_view still missed by 51.05 ps
-# (record r42). The flops of a leaf are split into groups in the order of
-# their x coordinate.
-set leaf_fanout 12
+# of the tree, and the frozen flops keep their leaf as it was.
 set new_leaves {}
 if {$routed_start} {
   set leaf_groups [dict create]
   foreach inst $new_flops {
     dict lappend leaf_groups [[$inst findITerm CLK] getNet] $inst
   }
-  dict for {net leaf_flops} $leaf_groups {
+  dict for {net flops} $leaf_groups {
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -607,35 +601,27 @@ if {$routed_start} {
       }
     }
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      puts "eco: [llength $leaf_flops] new flops stay on [$net getName], whose driver is no clock buffer"
+      puts "eco: [llength $flops] new flops stay on [$net getName], whose driver is no clock buffer"
       continue
     }
-    set sorted [lsort -command {apply {{a b} {
-      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-    }}} $leaf_flops]
-    set count [expr {([llength $sorted] + $leaf_fanout - 1) / $leaf_fanout}]
-    set size [expr {([llength $sorted] + $count - 1) / $count}]
-    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-      set flops [lrange $sorted $first [expr {$first + $size - 1}]]
-      set index [llength $new_leaves]
-      set leaf [odb::dbInst_create $block [$driver getMaster] eco_clock_leaf_$index]
-      set leaf_net [odb::dbNet_create $block eco_clock_leaf_net_$index]
-      $leaf_net setSigType CLOCK
-      [$leaf findITerm A] connect [[$driver findITerm A] getNet]
-      [$leaf findITerm Y] connect $leaf_net
-      set x 0
-      set y 0
-      foreach flop $flops {
-        lassign [$flop getLocation] flop_x flop_y
-        incr x $flop_x
-        incr y $flop_y
-        [$flop findITerm CLK] disconnect
-        [$flop findITerm CLK] connect $leaf_net
-      }
-      $leaf setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
-      $leaf setPlacementStatus PLACED
-      lappend new_leaves $leaf
+    set index [llength $new_leaves]
+    set leaf [odb::dbInst_create $block [$driver getMaster] eco_clock_leaf_$index]
+    set leaf_net [odb::dbNet_create $block eco_clock_leaf_net_$index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [[$driver findITerm A] getNet]
+    [$leaf findITerm Y] connect $leaf_net
+    set x 0
+    set y 0
+    foreach flop $flops {
+      lassign [$flop getLocation] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+      [$flop findITerm CLK] disconnect
+      [$flop findITerm CLK] connect $leaf_net
     }
+    $leaf setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+    $leaf setPlacementStatus PLACED
+    lappend new_leaves $leaf
   }
   global_connect
   puts "eco: [llength $new_leaves] new clock leaf buffers for [llength $new_flops] new flops"
