@@ -71,11 +71,17 @@ Port delays count from the mean clock arrival at the block's registers, not
 from the clock pin, and the SDC view names a register near that mean as the
 reference pin of each port delay. For the budgets below to hold, the chip
 clock at the clk pin must lead the neighbours' clocks by the block's
-insertion delay. The timing model's arcs include that delay. On the tree of
-pass A (placement parasitics) the register insertion delay spans 458 to
-635 ps at SS and 277 to 396 ps at FF (record r32). No routed figure exists
-yet. Sign-off also holds the clock of each port register within 47 ps of
-the mean.
+insertion delay. The timing model's arcs include that delay. On pass D's
+routed database after the last repair, with extracted parasitics, the
+project's clock report gives register insertion delays (rise) of 455.4 to
+701.3 ps at SS, 341.6 to 540.6 ps at TT and 278.0 to 450.7 ps at FF
+(record r41). Sign-off also holds the clock of each port register within
+47.05 ps of the port registers' mean (0.554 ns at SS on that database).
+That check is open: the registers on the ungated tree, among them the
+m2s ready flags, the host input's valid flags and the reset synchronizer,
+sit behind a chain of 17 delay buffers that the tree builder added to match
+the gated branches, and their clocks arrive about 70 ps after the mean
+(record r42).
 
 Chip-level rules
 ================
@@ -249,13 +255,13 @@ Power and IR
   (records r19 and r29), at the register files. With the register-file grid
   and M8 at 6 um, the same database solved with sign-off's power reads 1.90%
   and 2.30%, and the early look reads 1.80% and 2.17% on the placement of
-  pass A (records r29 and r32). Sign-off's IR check has not judged the new
-  grid, because that needs a routed database.
-* Idle standard-cell power (link up, no traffic, TT) is 5.8% of the
-  sustained-workload figure (3.419 of 59.033 mW) against the 15% limit, on
-  the tree database of pass A with the LVT tree and placement parasitics
-  (record r32). It has not been measured on a routed netlist with extracted
-  parasitics.
+  pass A (records r29 and r32). On pass C's routed database, with that
+  grid, sign-off's IR check passes at 2.38% on VDD and 2.40% on VSS
+  (record r36).
+* Idle standard-cell power (link up, no traffic, TT) is 5.7% of the
+  sustained-workload figure (3.901 of 68.750 mW) against the 15% limit, on
+  pass D's routed netlist after the last repair with extracted parasitics
+  (record r41).
 
 Scan
 ====
@@ -298,7 +304,10 @@ off as a second database. For the chip it means:
   compare results at R (record r30). The ECO stage creates them as LVT scan
   flops (SDFHx1_ASAP7_75t_L) on the clock net of a frozen register that
   shares their clock, so they take existing clock gates, and places them
-  with every frozen cell locked (record r33). The floorplan holds the strip
+  with every frozen cell locked (record r33). On a routed start the new
+  flops of each frozen clock leaf get a leaf buffer of their own, a copy
+  of that leaf's driver on the same input net, so the tree keeps its
+  levels and the frozen leaves their loads (record r42). The floorplan holds the strip
   above the pattern-data macros at half density for this logic.
 * Each new flop joins the chain of the nearest flop on its own clock net,
   just ahead of it, so no lockup latch is added. In the placed trial the

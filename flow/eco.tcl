@@ -586,7 +586,11 @@ puts "eco: [llength $new_flops] new flops in the chains, which hold [tcl::mathfu
 # by 128.61 ps by the stage's estimate (record r41). So the new flops of
 # each leaf get a leaf buffer of their own, a copy of the leaf's driver on
 # the same input net, placed at their centre: they stay at the leaf's level
-# of the tree, and the frozen flops keep their leaf as it was.
+# of the tree, and the frozen flops keep their leaf as it was. On the same
+# start the compare then read -51.05 ps by the estimate, and no new flop's
+# clock pin was over the slew limit (record r42). Leaves of at most 12 new
+# flops, each at its group's centre, read -105.32 ps, since those leaves
+# sat far from their input net.
 set new_leaves {}
 if {$routed_start} {
   set leaf_groups [dict create]

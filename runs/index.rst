@@ -508,6 +508,42 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - not reported
      - 5,967,136 kB (GNU time; held stopped for 1 h 55 min of its 2 h 51 min while the router needed the memory)
      - r41_last_repair_on_the_route.rst
+   * - pass D, last repair with placement estimate and kept wires, again
+     - as above, last-repair stage of 5865cea (that of ae9d59d with a
+       checkpoint) by hand, finishing stage's SPEF
+     - repair and incremental route, stopped at 6 router violations after 36 of its 64 table steps (5 h 41 min into the stage)
+     - -87.79 by the repair's own estimate (as in r41)
+     - -10.13 by the repair's own estimate
+     - -11.52 by the repair's own estimate (2,891 hold buffers, cap reached)
+     - not reported
+     - 6 router violations when stopped
+     - not reported
+     - router's report 41.9 GB
+     - r42_route_tail_port_skew_eco_leaves.rst
+   * - port-register skew trial
+     - second repair's final database (99ba5f2), runs/r42_port_skew_trial.tcl
+     - 11 ungated port registers on a leaf of their own, timed, not written
+     - -188.01 before and after (quick timing)
+     - not reported
+     - -25.01 before, -28.70 after
+     - not run
+     - not run
+     - not reported
+     - 5,306,728 kB (GNU time)
+     - r42_route_tail_port_skew_eco_leaves.rst
+   * - late-change ECO on the repaired route, own clock leaves
+     - second repair's final database, ECO stage of 0c938e7 (5 leaves) and
+       8ac575c (15 leaves, reverted), 8 threads
+     - ECO placement and repair, stopped before the detailed route
+     - -134.36 by the stage's estimate (frozen paths); new compare -51.05
+       (0c938e7) and -105.32 (8ac575c)
+     - not reported
+     - -77.55 by the stage's estimate (frozen path)
+     - not reported
+     - not run
+     - 41,460 (61%) and 41,476 (61%)
+     - not measured
+     - r42_route_tail_port_skew_eco_leaves.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst,
 the early IR look on the frozen placement in r16_early_ir_look.rst, and the
@@ -524,4 +560,6 @@ Pass D's project checks on its tree and the CI run of f255ba6 are in
 r39_pass_d.rst; the resumed route on the flow's gcd example and pass E's
 clock report are in r40_pass_d_route_converges.rst; the last repair on pass
 D's route, its project checks and the trace of pass E's global-route repair
-are in r41_last_repair_on_the_route.rst.
+are in r41_last_repair_on_the_route.rst; the third repair's route run again,
+the port-register skew's cause and trial and the ECO's clock leaves are in
+r42_route_tail_port_skew_eco_leaves.rst.
