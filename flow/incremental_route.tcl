@@ -50,9 +50,15 @@ proc incremental_route_steps {args} {
   }
   foreach step [router_table] {
     if {[drt::detailed_route_num_drvs] == 0} break
+    if {[info exists ::route_deadline] && [clock seconds] >= $::route_deadline} {
+      puts "incremental route: time limit reached, stopped with\
+        [drt::detailed_route_num_drvs] violations before step {$step}"
+      break
+    }
     drt::step_dr {*}$step
     puts "incremental route: step {$step} leaves [drt::detailed_route_num_drvs] violations"
   }
+  set ::route_violations_left [drt::detailed_route_num_drvs]
   drt::step_end
 }
 
