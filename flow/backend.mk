@@ -18,7 +18,14 @@ export SETUP_REPAIR_PERCENT
 # parasitics of the last-repair stage.
 GRT_HOLD_BUFFER_PERCENT ?= 0
 FIX_REPAIR ?= 1
-export GRT_HOLD_BUFFER_PERCENT FIX_REPAIR
+# Whether the global-route stage repairs at all. Pass E's repair there read
+# -36.68 ps by its own estimate and -128.66 ps after its incremental global
+# route, from -66.42 ps before it (record r41), and pass D's detailed route
+# started from the global route before repair (record r40). So by default
+# the stage hands on its route as it is, and repair waits for the routed
+# database and sign-off's parasitics (the last-repair stage).
+GRT_REPAIR ?= 0
+export GRT_HOLD_BUFFER_PERCENT FIX_REPAIR GRT_REPAIR
 
 # CLOCK TREE
 # The tree and routing stages run on 8 threads, pinned here and in the
@@ -35,7 +42,7 @@ cts: $(BUILD)/cts/zpe.odb
 # Detailed routing starts only from a global route with no overflow, and is
 # worth starting only once timing is nearly met there.
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/zpe.odb FORCE
-	@scripts/stamp $@ --value "GRT_HOLD_BUFFER_PERCENT=$(GRT_HOLD_BUFFER_PERCENT)" --value "SETUP_REPAIR_PERCENT=$(SETUP_REPAIR_PERCENT)" $< flow/grt.tcl $(BACKEND_COMMON)
+	@scripts/stamp $@ --value "GRT_REPAIR=$(GRT_REPAIR)" --value "GRT_HOLD_BUFFER_PERCENT=$(GRT_HOLD_BUFFER_PERCENT)" --value "SETUP_REPAIR_PERCENT=$(SETUP_REPAIR_PERCENT)" $< flow/grt.tcl $(BACKEND_COMMON)
 
 # The incremental route of the repair can stop at random with GRT-0228 or
 # GRT-0229, an edge usage of 65535 that looks like a counter wrapping below

@@ -53,6 +53,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
+# With GRT_REPAIR=0 (the default, flow/backend.mk) the route before repair
+# is the stage's database.
+if {!$::env(GRT_REPAIR)} {
+  puts "grt: repair skipped (GRT_REPAIR=0), the route before repair is handed on"
+  report_tns -max
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} > build/zpe/grt/paths.txt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} >> build/zpe/grt/paths.txt
+  write_guides build/zpe/grt/zpe.guide
+  write_db build/zpe/grt/zpe.odb
+  exit
+}
+
 # REPAIR ON THE GLOBAL ROUTES
 # Long nets are slower on their global routes than the placement estimate
 # (on the LVT tree's route an OAI21x1 drove 24 fF with 435 ps of delay), so
