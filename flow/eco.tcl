@@ -383,7 +383,13 @@ while {[gets $handle line] >= 0} {
   regexp {^DFF([HL])QNx(\d)_} $master -> edge drive
   set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_L] \
     [string map {[ \\[ ] \\]} $name]]
-  [$inst findITerm CLK] connect [[[find_inst [lindex $siblings 0]] findITerm CLK] getNet]
+  # On a routed start the clock pin stays open through global placement:
+  # hung on its first sibling's leaf net, a new flop was drawn towards that
+  # leaf, wherever it lay (record r42). It joins the leaf of its nearest
+  # sibling after placement.
+  if {!$routed_start} {
+    [$inst findITerm CLK] connect [[[find_inst [lindex $siblings 0]] findITerm CLK] getNet]
+  }
   [$inst findITerm QN] connect [odb::dbNet_create $block eco_net[regsub -all {[^A-Za-z0-9]+} $name _]QN]
   dict set new_registers [$inst getName] [lmap sibling $siblings {string map {[ \\[ ] \\]} $sibling}]
 }
@@ -489,17 +495,98 @@ lock_frozen_cells
 global_placement -density 0.90
 detailed_placement
 
-# SCAN CHAINS
-# Each new flop enters the chain just ahead of the nearest listed flop on
-# its clock net, so the chain changes neither clock nor branch there and
-# needs no lockup latch. A chain takes it only while every chain stays
-# within 5% of the shortest. On a routed start the flop first moves to the
-# leaf net of its nearest sibling, since the tree has split the gates.
+# On a routed start each new flop hangs on the leaf net of its nearest
+# sibling, since the tree has split the gates.
 proc distance {first second} {
   lassign [$first getLocation] x1 y1
   lassign [$second getLocation] x2 y2
   expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
+
+proc connect_nearest_leaf {inst} {
+  set nearest NULL
+  set best inf
+  foreach sibling_name [dict get $::new_registers [$inst getName]] {
+    set sibling [$::block findInst $sibling_name]
+    if {$sibling ne "NULL" && [distance $inst $sibling] < $best} {
+      set nearest $sibling
+      set best [distance $inst $sibling]
+    }
+  }
+  if {$nearest eq "NULL"} {
+    error "eco: no sibling of [$inst getName] is in the database"
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] ne "NULL"} {
+    $clock_pin disconnect
+  }
+  $clock_pin connect [[$nearest findITerm CLK] getNet]
+}
+
+proc worst_path_slack {args} {
+  set paths [find_timing_paths -path_delay max {*}$args]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [sta::time_ui_sta [get_property [lindex $paths 0] slack]]
+}
+
+# PLACES OF THE NEW FLOPS
+# The late change registers its fold at D and compares at P (record r30).
+# Placed between the two, the fold registers on pass D's repaired database
+# left about 215 ps of buffered wire on the compare's side, which missed by
+# 51.05 ps, while their own inputs had 265.24 ps to spare (record r42). So,
+# on a routed start, a new flop whose input has at least 100 ps more setup
+# slack than the paths it launches moves to the centre of the cells that
+# its output drives, and the wire falls ahead of it.
+if {$routed_start} {
+  foreach name [dict keys $new_registers] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      connect_nearest_leaf $inst
+    }
+  }
+  estimate_parasitics -placement
+  set moved 0
+  foreach name [lsort [dict keys $new_registers]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set cell [sta::find_instance $name]
+    set input_slack [worst_path_slack -to $cell]
+    set output_slack [worst_path_slack -from $cell]
+    if {$input_slack eq "" || $output_slack eq "" || $input_slack - $output_slack < 100} {
+      continue
+    }
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      continue
+    }
+    $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+    incr moved
+  }
+  detailed_placement
+  puts "eco: $moved new flops moved to the cells that they drive, where their inputs had\
+    at least 100 ps more setup slack than their outputs"
+}
+
+# SCAN CHAINS
+# Each new flop enters the chain just ahead of the nearest listed flop on
+# its clock net, so the chain changes neither clock nor branch there and
+# needs no lockup latch. A chain takes it only while every chain stays
+# within 5% of the shortest. On a routed start the flop first moves to the
+# leaf net of its nearest sibling (connect_nearest_leaf above).
 
 set new_flops {}
 foreach name [lsort [dict keys $new_registers]] {
@@ -509,18 +596,7 @@ foreach name [lsort [dict keys $new_registers]] {
   }
   lappend new_flops $inst
   if {$routed_start} {
-    set nearest NULL
-    set best inf
-    foreach sibling_name [dict get $new_registers $name] {
-      set sibling [$block findInst $sibling_name]
-      if {$sibling ne "NULL" && [distance $inst $sibling] < $best} {
-        set nearest $sibling
-        set best [distance $inst $sibling]
-      }
-    }
-    if {$nearest ne "NULL"} {
-      [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
-    }
+    connect_nearest_leaf $inst
   }
 
   set target NULL
