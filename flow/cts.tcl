@@ -605,6 +605,89 @@ dict for {name pins} $branches {
 }
 hang_groups $groups BUFx12_ASAP7_75t_L 45e-12 15e-12
 
+# Port registers still more than 30 ps off the mean hang, in groups within
+# 40 um of each other, on a buffer of their own beside them, driven from the
+# net of their own branch whose arrival brings them nearest the mean: the
+# ungated tree for a register without a gate, the nets of its gate and the
+# gate's copies for a gated one. The branch move above only takes gated
+# branches, and moves each by its mean: on pass D's second repair 9 of the
+# 13 port registers that sign-off found late were ungated, about 70 ps after
+# the mean behind the chain of delay buffers that the tree builder put ahead
+# of the ungated tree, and one was a deep leaf of a gated branch (record
+# r42). A trial that hung the 9 from the ungated tree's root read them at
+# 584.9 ps against 592.0 ps at the reference register.
+proc report_port_skew {registers label} {
+  refresh_timing
+  set target [mean_arrival [all_registers -clock_pins -clock clk]]
+  set offsets {}
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set term [sta::sta_to_db_pin $pin]
+    if {![dict exists $registers [[$term getInst] getName]]} continue
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      lappend offsets [expr {abs($arrival - $target)}]
+    }
+  }
+  set counts {}
+  foreach tolerance {20e-12 30e-12 47e-12} {
+    set count 0
+    foreach offset $offsets {
+      if {$offset > $tolerance} {
+        incr count
+      }
+    }
+    lappend counts "$count over [expr {round($tolerance * 1e12)}] ps"
+  }
+  puts [format "cts: port registers off the mean %s: %s, worst %.1f ps" $label [join $counts {, }] \
+    [expr {[tcl::mathfunc::max 0 {*}$offsets] * 1e12}]]
+}
+report_port_skew $registers "after the branch move"
+set clock_root [[$block findBTerm clk] getNet]
+set outliers {}
+foreach pin [off_port_pins $registers 30e-12] {
+  set term [sta::sta_to_db_pin $pin]
+  set root [branch_root [$term getNet]]
+  if {$root eq $clock_root} {
+    set key [$root getName]
+    set candidates [branch_nets $root]
+  } else {
+    set gate [net_driver $root]
+    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} continue
+    set key [[$gate getInst] getName]
+    set candidates [gated_branch $root]
+  }
+  dict lappend outliers $key [list $term $pin]
+  set outlier_candidates($key) $candidates
+}
+set groups {}
+dict for {key members} $outliers {
+  set clusters {}
+  foreach member $members {
+    lassign [[lindex $member 0] getAvgXY] found x y
+    set placed 0
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      lassign [[lindex $clusters $i 0 0] getAvgXY] found first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) < 40 * [$block getDbUnitsPerMicron]} {
+        lset clusters $i [concat [lindex $clusters $i] [list $member]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $member]
+    }
+  }
+  foreach cluster $clusters {
+    lappend groups [dict create name $key terms [lmap member $cluster {lindex $member 0}] \
+      pins [lmap member $cluster {lindex $member 1}] candidates $outlier_candidates($key)]
+  }
+}
+puts "cts: [llength $groups] groups of port registers over 30 ps off the mean get a buffer of their own"
+if {[llength $groups] > 0} {
+  hang_groups $groups BUFx12_ASAP7_75t_L 35e-12 10e-12
+}
+report_port_skew $registers "after the register move"
+
 # CLOCK SLEW
 # Signoff allows 60 ps at the clock pins at TT. The tree builder leaves
 # some leaf nets too long for that, so the far half of such a net's sinks
