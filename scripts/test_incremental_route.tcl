@@ -1,7 +1,8 @@
 # Test of flow/incremental_route.tcl on a one-flop block, with the router
 # replaced by a stand-in that stops as the real one did (DRT-1231 on an
 # escaped flat pin name) on its first call and passes on its second.
-# Then a stand-in that stops with an unparsable message must stop the proc.
+# Then the time limit must stop the router's table, and a stand-in that
+# stops with an unparsable message must stop the proc.
 # Run by 'make test-incremental-route'; prints PASS or stops with an error.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -63,6 +64,19 @@ set expected [list {14 0 3 8 8 8 0.950 3 0} [lindex [coarse_steps] 0] [lindex [c
   [lindex [router_table] 0] end]
 if {$::steps ne $expected} {
   error "test: with many markers the router's steps were $::steps, expected $expected"
+}
+
+# With the time limit passed, the router's table takes no step, and the
+# markers left are handed back in ::route_violations_left.
+set ::steps {}
+set ::counts {3 3 3 3}
+set ::route_deadline [clock seconds]
+incremental_detailed_route $log -verbose 1
+unset ::route_deadline
+set expected [list {14 0 3 8 8 8 0.950 3 0} end]
+if {$::steps ne $expected || $::route_violations_left != 3} {
+  error "test: past the time limit the router's steps were $::steps with\
+    $::route_violations_left violations left, expected $expected with 3"
 }
 
 proc detailed_route {args} {
