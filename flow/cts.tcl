@@ -536,15 +536,25 @@ proc is_register {master} {
   return [regexp {^(DFF|SDF|ASYNC)} [$master getName]]
 }
 
-# Registers within eight cells of a host, DRAM or allocator port.
+# Registers on a path from or to a host, DRAM, allocator or scan port,
+# traced through the gates from every such port at once until a register or
+# a macro. Up to ae51a85 the trace stopped after eight cells and left the
+# scan ports out, and sign-off's late port registers then included the
+# first flop of scan chain 5 (u_pipeline.u_summary.retire_row[64]), which
+# the tree stage had never counted (record r43).
 proc port_registers {} {
   global block
   set found {}
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^(m2s_|s2m_|dram_|alloc_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set frontier [list [$bterm getNet]]
-    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+  foreach input {1 0} {
+    set frontier {}
+    set seen {}
+    foreach bterm [$block getBTerms] {
+      if {![regexp {^(m2s_|s2m_|dram_|alloc_|scan_in|scan_out)} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+      if {([$bterm getIoType] eq "INPUT") != $input} continue
+      lappend frontier [$bterm getNet]
+      dict set seen [$bterm getNet] 1
+    }
+    while {[llength $frontier] > 0} {
       set next {}
       foreach net $frontier {
         foreach term [$net getITerms] {
@@ -557,8 +567,9 @@ proc port_registers {} {
           }
           foreach other [$inst getITerms] {
             set other_net [$other getNet]
-            if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} continue
+            if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL" || [dict exists $seen $other_net]} continue
             if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+              dict set seen $other_net 1
               lappend next $other_net
             }
           }
