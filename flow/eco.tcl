@@ -496,7 +496,7 @@ global_placement -density 0.90
 detailed_placement
 
 # On a routed start each new flop hangs on the leaf net of its nearest
-# sibling, since the tree has split the gates.
+# sibling after global placement, since the tree has split the gates.
 proc distance {first second} {
   lassign [$first getLocation] x1 y1
   lassign [$second getLocation] x2 y2
@@ -523,63 +523,11 @@ proc connect_nearest_leaf {inst} {
   $clock_pin connect [[$nearest findITerm CLK] getNet]
 }
 
-proc worst_path_slack {args} {
-  set paths [find_timing_paths -path_delay max {*}$args]
-  if {[llength $paths] == 0} {
-    return ""
-  }
-  return [sta::time_ui_sta [get_property [lindex $paths 0] slack]]
-}
-
 # PLACES OF THE NEW FLOPS
-# The late change registers its fold at D and compares at P (record r30).
-# Placed between the two, the fold registers on pass D's repaired database
-# left about 215 ps of buffered wire on the compare's side, which missed by
-# 51.05 ps, while their own inputs had 265.24 ps to spare (record r42). So,
-# on a routed start, a new flop whose input has at least 100 ps more setup
-# slack than the paths it launches moves to the centre of the cells that
-# its output drives, and the wire falls ahead of it.
-if {$routed_start} {
-  foreach name [dict keys $new_registers] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      connect_nearest_leaf $inst
-    }
-  }
-  estimate_parasitics -placement
-  set moved 0
-  foreach name [lsort [dict keys $new_registers]] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set cell [sta::find_instance $name]
-    set input_slack [worst_path_slack -to $cell]
-    set output_slack [worst_path_slack -from $cell]
-    if {$input_slack eq "" || $output_slack eq "" || $input_slack - $output_slack < 100} {
-      continue
-    }
-    set x 0
-    set y 0
-    set loads 0
-    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
-      if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        incr x $load_x
-        incr y $load_y
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      continue
-    }
-    $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
-    incr moved
-  }
-  detailed_placement
-  puts "eco: $moved new flops moved to the cells that they drive, where their inputs had\
-    at least 100 ps more setup slack than their outputs"
-}
+# A rule that moved a new flop to the cells that it drives when its input
+# had at least 100 ps more setup slack than its outputs (f405964) moved
+# none on pass D's repaired database: taken before the repair, both sides
+# of the fold registers were unbuffered and slow alike (record r43).
 
 # SCAN CHAINS
 # Each new flop enters the chain just ahead of the nearest listed flop on
