@@ -653,63 +653,6 @@ if {$routed_start} {
   }
   global_connect
   puts "eco: [llength $new_leaves] new clock leaf buffers for [llength $new_flops] new flops"
-
-  # With the clock pins open through global placement, 61 new flops came to
-  # one leaf, whose buffer then drove 87 fF with 127 ps of slew at the clock
-  # pins (record r43), where sign-off allows 60 ps at TT. As in the tree
-  # stage, the far half of a new leaf whose clock pins see over 50 ps at the
-  # slow corner moves to a copy of its buffer, on the same input net, at
-  # their centre.
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    estimate_parasitics -placement
-    sta::find_delays
-    set slow_leaves {}
-    foreach leaf $new_leaves {
-      set leaf_net [[$leaf findITerm Y] getNet]
-      foreach iterm [$leaf_net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set vertex [lindex [$pin vertices] 0]
-        if {max([$vertex slew rise max], [$vertex slew fall max]) > 50e-12} {
-          lappend slow_leaves $leaf
-          break
-        }
-      }
-    }
-    puts "eco: pass $pass, [llength $slow_leaves] new clock leaves over 50 ps of slew"
-    if {[llength $slow_leaves] == 0} break
-    foreach leaf $slow_leaves {
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set loads {}
-      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $iterm]
-      }
-      set loads [lsort -integer -index 0 $loads]
-      set far [lrange $loads [expr {[llength $loads] / 2}] end]
-      set index [llength $new_leaves]
-      set copy [odb::dbInst_create $block [$leaf getMaster] eco_clock_leaf_$index]
-      set copy_net [odb::dbNet_create $block eco_clock_leaf_net_$index]
-      $copy_net setSigType CLOCK
-      [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-      [$copy findITerm Y] connect $copy_net
-      set x 0
-      set y 0
-      foreach load $far {
-        set iterm [lindex $load 1]
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        incr x $load_x
-        incr y $load_y
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
-      $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-      $copy setPlacementStatus PLACED
-      lappend new_leaves $copy
-    }
-    global_connect
-  }
 }
 
 # REPAIR OF THE NEW LOGIC
