@@ -544,6 +544,54 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - 41,460 (61%) and 41,476 (61%)
      - not measured
      - r42_route_tail_port_skew_eco_leaves.rst
+   * - pass D, third repair resumed from its checkpoint
+     - as above, flow/fix_resume.tcl of c4ceb1f with a 190-minute limit on
+       the router's table, finishing stage, sign-off in parts
+     - routed with 37 router violations left at the time limit (3 h 24 min
+       30 s); finished, sign-off's groups, project checks, views
+     - -173.61 at sign-off (1,962 endpoints), TT -29.24, output -71.30
+     - -58.33
+     - -22.79 at sign-off (FF, func and shift, 6 endpoints)
+     - not reported
+     - 37 router violations; sign-off drc passes, lvs fails (13 shorts)
+     - 40,248 (design area, 59%)
+     - 37,069,368 kB (GNU time, 35.4 GiB), no swap
+     - r43_third_repair_signoff_tree_ports_eco_clock_pins.rst
+   * - pass F, tree with the port-register move
+     - pass E's placement (flow of 6e65cfc), tree stage of 6caf871, nice 19
+     - tree
+     - -92.33
+     - -35.63
+     - -42.23 (6,516 hold buffers, 5% cap)
+     - not routed
+     - not run
+     - not reported
+     - 3,439,772 kB (GNU time)
+     - r43_third_repair_signoff_tree_ports_eco_clock_pins.rst
+   * - pass F, global route without repair
+     - as above, global-route stage of ff6a7e4 (GRT_REPAIR=0)
+     - global route
+     - -69.66
+     - -50.25
+     - -24.92
+     - 0 (12 extra iterations)
+     - not run
+     - not reported
+     - 5,797,644 kB (GNU time)
+     - r43_third_repair_signoff_tree_ports_eco_clock_pins.rst
+   * - late-change ECO, clock pins open through placement
+     - second repair's final database, ECO stage of f405964 and aa38290
+       (reverted), 8 threads
+     - ECO placement and repair, stopped before the detailed route
+     - -134.36 by the stage's estimate (frozen paths); new compare -33.70
+       (f405964) and -52.34 (aa38290)
+     - -64.59 and -64.65 by the stage's estimate
+     - -77.55 by the stage's estimate (frozen path)
+     - not reported
+     - not run
+     - 41,469 (61%)
+     - not measured
+     - r43_third_repair_signoff_tree_ports_eco_clock_pins.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst,
 the early IR look on the frozen placement in r16_early_ir_look.rst, and the
@@ -562,4 +610,6 @@ clock report are in r40_pass_d_route_converges.rst; the last repair on pass
 D's route, its project checks and the trace of pass E's global-route repair
 are in r41_last_repair_on_the_route.rst; the third repair's route run again,
 the port-register skew's cause and trial and the ECO's clock leaves are in
-r42_route_tail_port_skew_eco_leaves.rst.
+r42_route_tail_port_skew_eco_leaves.rst; the third repair at sign-off, the tree's
+port-register move, pass F's global route and the ECO's clock pins in
+r43_third_repair_signoff_tree_ports_eco_clock_pins.rst.
