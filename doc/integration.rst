@@ -81,7 +81,10 @@ That check is open: the registers on the ungated tree, among them the
 m2s ready flags, the host input's valid flags and the reset synchronizer,
 sit behind a chain of 17 delay buffers that the tree builder added to match
 the gated branches, and their clocks arrive about 70 ps after the mean
-(record r42).
+(record r42). The tree stage of 6caf871 moves such registers to the mean
+(pass F, record r43: all of them within 17 ps by the tree stage's estimate,
+which predicted sign-off's routed offsets on pass D with a spread of
+5.1 ps); pass F has not been routed, so no hand-off view carries that tree.
 
 Chip-level rules
 ================
@@ -395,9 +398,15 @@ clock port's driver into every arc and hide hold misses at the top. The
 chip applies its own drivers. The ECO database is extracted by the same
 script as the frozen one.
 
-No view of a routed database of the current design exists yet. The targets
-have been tried on two databases that will not be handed off, so those
-views say nothing about the block's timing or layout:
+Views of routed databases of the current design were built by ``make
+views`` on pass D's second and third repairs (record r43), neither of them
+signed off, so they serve integration trials only. On the second repair
+the models differ by corner as they should: clock to ``s2m_drs_valid`` at
+the smallest load 882.6 ps slow, 666.7 ps typical and 543.6 ps fast; setup
+and hold of ``m2s_req_valid`` -158.5 and 361.5 ps slow, -126.3 and 230.9 ps
+fast. The third repair's route is unfinished (37 router violations), so its
+GDS and netlist views carry shorts. Before those, the targets had been
+tried on two databases that will not be handed off:
 
 * A stand-in made from the tree database of pass B (record r32), with SPEF
   from placement estimates, served once as the frozen final folder and once
