@@ -71,8 +71,14 @@ Sign-off in parts on this database (``--only`` with an ``--out`` each):
      - fails: 4 of 13 items pass; the router's markers at (191, 25) and
        (239, 30) um, among them 24 shorts on M6 by sign-off's count
        (20 by its short check)
-   * - clocks, sdc, constrained, exceptions
-     - see the end of this record
+   * - clocks
+     - open (13 of 16 items; 1 h 49 min): port-register skew 81.10 ps at SS
+       against 47.05 ps (13 of 2,464 port registers, worst
+       ``u_pipeline.u_summary.retire_row[64]`` at 636.8 ps against a mean
+       of 555.7 ps), 63.26 ps at TT (4) and 52.87 ps at FF (1), as on the
+       second repair, whose tree it keeps
+   * - sdc, constrained, exceptions
+     - pass
 
 The worst setup path starts at the leaf-tag macro ``u_leaf_tag_1`` (its
 clock at 594.9 ps) and reaches ``u_pipeline.d_view[260]`` through 21

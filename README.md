@@ -13,7 +13,7 @@ The picture is pass D's GDS after its converged detailed route, before the last 
 Not signed off, and release 1.0 is not declared. Pass D of the current design (RTL 1f282fa, floorplan of 1c9d8dd, route stage of b28d3ba) has two repaired routed databases, both built by hand in clean clones:
 
 - the second repair (last-repair stage of 99ba5f2, record r41): a clean route; sign-off's routing, lvs, drc, macros, placement, grid, parasitics and corners groups pass; setup -188.01 ps, hold -25.01 ps, 701 slew pins, port-register skew 80.86 ps against 47.05 ps;
-- the third repair (stage of 5865cea, its detailed route resumed by `flow/fix_resume.tcl` and stopped at a 190-minute limit with 37 router violations, record r43): setup -173.61 ps (TNS -58.33 ns against -75.95 ns), hold -22.79 ps, 558 slew pins; placement, macros, grid, ir (2.30% and 2.40%), drc, parasitics and corners pass, routing and lvs fail on the router's violations in two spots of the south band. Its repair had read -87.79 ps by its own estimate.
+- the third repair (stage of 5865cea, its detailed route resumed by `flow/fix_resume.tcl` and stopped at a 190-minute limit with 37 router violations, record r43): setup -173.61 ps (TNS -58.33 ns against -75.95 ns), hold -22.79 ps, 558 slew pins; placement, macros, grid, ir (2.30% and 2.40%), drc, parasitics, corners, sdc, constrained and exceptions pass, clocks is open (port skew 81.10 ps), routing and lvs fail on the router's violations in two spots of the south band. Its repair had read -87.79 ps by its own estimate.
 
 Both have hand-off views built by `make views` (record r43). No whole `signoff run` has judged the current design; the last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
 
@@ -26,7 +26,7 @@ What is open, each with its figures in `signoff/pending`:
 - Setup. Best at sign-off -173.61 ps on the third repair (worst: a leaf-tag macro's read data into `u_pipeline.d_view[260]` through 21 cells), output setup -71.30 ps; -188.01 ps on the clean second repair.
 - Hold. -22.79 ps at FF in func and shift on the third repair (6 endpoints, from the input `m2s_rwd_opcode[3]` into an ungated port register clocked late); -25.01 ps on the second.
 - Electrical. 558 pins over the slew limit at SS on the third repair (worst 782.1 ps) and 1 over its capacitance limit.
-- Clocks: port-register skew 80.86 ps at SS against 47.05 ps on the second repair; clock-pin slew (42.2 ps at TT) passes. Cause (records r42, r43): 9 ungated port registers behind the tree's delay chain and 4 on deep gated branches, all visible at the tree stage, whose port-register step moved gated branches only and did not count the scan ports. The tree stage now moves them (pass F); not yet routed.
+- Clocks: port-register skew 81.10 ps at SS against 47.05 ps on the third repair and 80.86 ps on the second; clock-pin slew (42.2 ps at TT on the second) passes. Cause (records r42, r43): 9 ungated port registers behind the tree's delay chain and 4 on deep gated branches, all visible at the tree stage, whose port-register step moved gated branches only and did not count the scan ports. The tree stage now moves them (pass F); not yet routed.
 - Routing and LVS on the third repair: 37 router violations left at the time limit.
 - Mutants: 25 of 30 against 26 (control 20 of 20). The five survivors change only the payload of a DRAM command that is not valid, or no output, or need more events than the bench's time budget (runs/r34_mutant_tests.rst, runs/r38_mutant_idle_gates.rst).
 - The late change: on the second repair the ECO stage keeps 99.28% of the frozen cells in place, and the new compare into `u_pipeline.r_equal_view` reads -33.70 ps by the stage's estimate with the new flops' clock pins open through global placement (-128.61 ps in record r41, -51.05 ps in record r42); the rest is the clock, the fold registers being launched about 167 ps after the compare's register on one new leaf with 127 ps of slew (record r43). No ECO run has reached its detailed route, so the ECO has no routed database, GDS, views or sign-off timing.
