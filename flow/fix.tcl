@@ -124,10 +124,15 @@ repair_design
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_PERCENT) -max_passes 50 -skip_last_gasp -skip_pin_swap \
   -skip_buffer_removal -verbose
 # The hold buffers of this round are held to 2% of the cells, as at global
-# route.
+# route. The margin is 5 ps: the repair reads sign-off's extraction on
+# every net that it leaves alone, so it needs no margin for the estimate
+# there. With 15 ps the third repair of pass D put 2,869 of its 2,891
+# buffers on endpoints that already met hold and stopped at its cap, and
+# on pass F's route sign-off finds 5,208 endpoints at 10 to 15 ps of hold
+# slack at FF against 22 below zero and 432 at 0 to 10 ps (record r44).
 source flow/hold_cells.tcl
 free_hold_cells
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 2 -verbose} message]
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose} message]
     && ![string match *RSZ-0060* $message]} {
   error $message
 }
