@@ -78,10 +78,14 @@ proc incremental_detailed_route {log args} {
     if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
       error "incremental_detailed_route: DRT-1231 without a pin name in $attempt_log"
     }
-    # The router prints the flat names with their brackets escaped.
-    set pin [string map {\\ {}} $pin]
+    # The router prints the flat names with their brackets escaped, as the
+    # database keeps them; names from the netlist's reader have none. On
+    # pass F's last repair the unescaped name found no instance (record r44).
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+    }
     if {$inst eq "NULL"} {
       error "incremental_detailed_route: no instance for pin $pin"
     }
