@@ -1,6 +1,8 @@
 # Test of flow/incremental_route.tcl on a one-flop block, with the router
 # replaced by a stand-in that stops as the real one did (DRT-1231 on an
-# escaped flat pin name) on its first call and passes on its second.
+# escaped flat pin name) on its first call and passes on its second, for
+# an instance whose name the database keeps without escapes and for one
+# that keeps them.
 # Then the time limit must stop the router's table, and a stand-in that
 # stops with an unparsable message must stop the proc.
 # Run by 'make test-incremental-route'; prints PASS or stops with an error.
@@ -48,6 +50,26 @@ if {[$net getWire] ne "NULL"} {
 if {[lindex $::steps 0] ne {14 0 3 8 8 8 0.950 3 0} || [lindex $::steps 1] ne [lindex [router_table] 0]
     || [lindex $::steps 2] ne "end" || [llength $::steps] != 3} {
   error "test: the router's steps were $::steps"
+}
+
+# A database read from a netlist keeps the escapes in its flat names, as
+# the router prints them; the pin is found by that name too (record r44).
+set escaped [odb::dbInst_create $block [$db findMaster DFFHQNx1_ASAP7_75t_R] {u_pipe.ev\[117\]$_DFF_P_}]
+set escaped_net [odb::dbNet_create $block n_e]
+[$escaped findITerm D] connect $escaped_net
+odb::dbWire_create $escaped_net
+set ::steps {}
+set ::calls 0
+proc detailed_route {args} {
+  incr ::calls
+  if {$::calls == 1} {
+    utl::error DRT 1231 {Pin u_pipe.ev\[117\]$_DFF_P_/D does not have access point}
+  }
+}
+incremental_detailed_route $log -verbose 1
+if {$::calls != 2 || [$escaped_net getWire] ne "NULL"} {
+  error "test: with an escaped name the router ran $::calls times and the wires of n_e were\
+    [expr {[$escaped_net getWire] eq "NULL" ? "" : "not "}]destroyed"
 }
 
 # With many markers left, the steps on 14-gcell workers run first, until
