@@ -607,74 +607,15 @@ puts "eco: [llength $new_flops] new flops in the chains, which hold [tcl::mathfu
 # D's repaired database one leaf buffer took 104 loads (86.8 fF): the new
 # flops' clock pins saw 375 ps of slew and a clock 124 ps after the leaf
 # buffer's output, and the new compare into u_pipeline.r_equal_view missed
-# by 128.61 ps by the stage's estimate (record r41). One leaf buffer for
-# the new flops of each frozen leaf, a copy of the leaf's driver on the
-# same input net at their centre, then read -51.05 ps (record r42) and,
-# with the clock pins open through global placement, -33.70 ps (record
-# r43); but that leaf took 61 flops, 87 fF and 127 ps of slew, and the fold
-# registers were clocked 167 ps after the compare's register. Splitting its
-# far half to a copy on the same input net made it worse (-52.34 ps): the
-# copy's delay was 202 ps, nearly all of it the unbuffered wire from the
-# input net to the far flops (record r43).
-#
-# So the new flops of a frozen leaf are built a small tree of their own,
-# from copies of the leaf's driver on the driver's input net: leaves of at
-# most 16 flops, found by halving the group along its longer side, each at
-# its flops' centre, and a trunk at the group's centre when there is more
-# than one leaf. Repeaters every 50 um from the frozen driver to the trunk
-# read -66.35 ps on the compare: each copy of BUFx24 adds about 38 ps even
-# on a short wire, and the fold registers were clocked at 805 ps. The
-# group's clock is then set from its timing after the first repair round
-# (CLOCK DELAYS OF THE NEW FLOPS below).
+# by 128.61 ps by the stage's estimate (record r41). So the new flops of
+# each leaf get a leaf buffer of their own, a copy of the leaf's driver on
+# the same input net, placed at their centre: they stay at the leaf's level
+# of the tree, and the frozen flops keep their leaf as it was. On the same
+# start the compare then read -51.05 ps by the estimate, and no new flop's
+# clock pin was over the slew limit (record r42). Leaves of at most 12 new
+# flops, each at its group's centre, read -105.32 ps, since those leaves
+# sat far from their input net.
 set new_leaves {}
-set new_clock_cells {}
-set clock_groups {}
-set leaf_size 16
-
-proc split_group {flops size} {
-  if {[llength $flops] <= $size} {
-    return [list $flops]
-  }
-  set xs {}
-  set ys {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-                  >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-  set keyed [lmap flop $flops {list [lindex [$flop getLocation] $axis] [$flop getName] $flop}]
-  set sorted [lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {lindex $entry 2}]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size] [split_group [lrange $sorted $half end] $size]
-}
-
-proc centre {insts} {
-  set x 0
-  set y 0
-  foreach inst $insts {
-    lassign [$inst getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-  }
-  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
-}
-
-# A copy of the driver at a place, driving a new clock net.
-proc clock_copy {driver kind x y} {
-  global block new_clock_cells
-  set index [llength $new_clock_cells]
-  set inst [odb::dbInst_create $block [$driver getMaster] eco_clock_${kind}_$index]
-  set net [odb::dbNet_create $block eco_clock_${kind}_net_$index]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend new_clock_cells $inst
-  return $inst
-}
-
 if {$routed_start} {
   set leaf_groups [dict create]
   foreach inst $new_flops {
@@ -691,34 +632,27 @@ if {$routed_start} {
       puts "eco: [llength $flops] new flops stay on [$net getName], whose driver is no clock buffer"
       continue
     }
-    set leaves {}
-    foreach part [split_group $flops $leaf_size] {
-      set leaf [clock_copy $driver leaf {*}[centre $part]]
-      foreach flop $part {
-        [$flop findITerm CLK] disconnect
-        [$flop findITerm CLK] connect [[$leaf findITerm Y] getNet]
-      }
-      lappend leaves $leaf
-      lappend new_leaves $leaf
+    set index [llength $new_leaves]
+    set leaf [odb::dbInst_create $block [$driver getMaster] eco_clock_leaf_$index]
+    set leaf_net [odb::dbNet_create $block eco_clock_leaf_net_$index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [[$driver findITerm A] getNet]
+    [$leaf findITerm Y] connect $leaf_net
+    set x 0
+    set y 0
+    foreach flop $flops {
+      lassign [$flop getLocation] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+      [$flop findITerm CLK] disconnect
+      [$flop findITerm CLK] connect $leaf_net
     }
-    if {[llength $leaves] == 1} {
-      set trunk [lindex $leaves 0]
-    } else {
-      set trunk [clock_copy $driver trunk {*}[centre $leaves]]
-      foreach leaf $leaves {
-        [$leaf findITerm A] connect [[$trunk findITerm Y] getNet]
-      }
-    }
-    lassign [$driver getLocation] from_x from_y
-    lassign [$trunk getLocation] to_x to_y
-    [$trunk findITerm A] connect [[$driver findITerm A] getNet]
-    lappend clock_groups [list $trunk $flops]
-    puts [format "eco: %d new flops of %s: %d leaves, %s, %.1f um from %s" [llength $flops] \
-      [$net getName] [llength $leaves] [expr {[llength $leaves] > 1 ? "a trunk" : "no trunk"}] \
-      [ord::dbu_to_microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]] [$driver getName]]
+    $leaf setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+    $leaf setPlacementStatus PLACED
+    lappend new_leaves $leaf
   }
   global_connect
-  puts "eco: [llength $new_clock_cells] new clock buffers ([llength $new_leaves] leaves) for [llength $new_flops] new flops"
+  puts "eco: [llength $new_leaves] new clock leaf buffers for [llength $new_flops] new flops"
 }
 
 # REPAIR OF THE NEW LOGIC
@@ -773,56 +707,6 @@ proc restore_frozen_sizes {} {
   puts "eco: $kept frozen cells take another Vt, $restored keep their own size"
 }
 
-# CLOCK DELAYS OF THE NEW FLOPS
-# As the tree stage does for each macro, each group of new flops is clocked
-# later by half the difference between the worst setup slack of the paths
-# that its flops launch and that of the paths that they capture, taken
-# after the first repair round, in steps of one copy of the group's trunk
-# (about 38 ps at SS, above) between the trunk and its input net, placed at
-# the trunk, at most three. No group is clocked earlier than its own trunk
-# on the frozen driver's input net allows.
-proc worst_path_slack {args} {
-  set paths [find_timing_paths -path_delay max {*}$args]
-  if {[llength $paths] == 0} {
-    return ""
-  }
-  return [sta::time_ui_sta [get_property [lindex $paths 0] slack]]
-}
-
-proc delay_group_clocks {} {
-  global clock_groups clock_buffers
-  set step 38e-12
-  estimate_parasitics -placement
-  foreach group $clock_groups {
-    lassign $group trunk flops
-    set cells [lmap flop $flops {get_cells [$flop getName]}]
-    set launch [worst_path_slack -from $cells]
-    set capture [worst_path_slack -to $cells]
-    set steps 0
-    if {$launch ne "" && $capture ne ""} {
-      set steps [expr {min(3, max(0, int(floor(($launch - $capture) / 2.0 / $step))))}]
-    }
-    set input [[$trunk findITerm A] getNet]
-    lassign [$trunk getLocation] x y
-    for {set index 0} {$index < $steps} {incr index} {
-      set delay [clock_copy $trunk delay $x $y]
-      [$delay findITerm A] connect $input
-      $delay setDoNotTouch 1
-      lappend clock_buffers $delay
-      set input [[$delay findITerm Y] getNet]
-    }
-    # The trunk is held with the other clock buffers during repair.
-    $trunk setDoNotTouch 0
-    [$trunk findITerm A] disconnect
-    [$trunk findITerm A] connect $input
-    $trunk setDoNotTouch 1
-    puts [format "eco: %d new flops on %s: launch %s ps, capture %s ps, %d delay copies" [llength $flops] \
-      [$trunk getName] [expr {$launch eq "" ? "none" : [format %.1f [expr {$launch * 1e12}]]}] \
-      [expr {$capture eq "" ? "none" : [format %.1f [expr {$capture * 1e12}]]}] $steps]
-  }
-  global_connect
-}
-
 set clock_buffers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -858,9 +742,6 @@ foreach round {1 2} {
   }
   release_nets
   restore_frozen_sizes
-  if {$round == 1 && $routed_start} {
-    delay_group_clocks
-  }
   lock_frozen_cells
   detailed_placement
   unlock_frozen_cells
@@ -953,12 +834,8 @@ foreach net [$block getNets] {
 foreach inst $new_flops {
   dict set touched [[$inst findITerm CLK] getNet] 1
 }
-foreach inst $new_clock_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set touched [$iterm getNet] 1
-    }
-  }
+foreach leaf $new_leaves {
+  dict set touched [[$leaf findITerm A] getNet] 1
 }
 dict for {net -} $touched {
   if {[$net getWire] ne "NULL"} {
