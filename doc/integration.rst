@@ -84,7 +84,10 @@ the gated branches, and their clocks arrive about 70 ps after the mean
 (record r42). The tree stage of 6caf871 moves such registers to the mean
 (pass F, record r43: all of them within 17 ps by the tree stage's estimate,
 which predicted sign-off's routed offsets on pass D with a spread of
-5.1 ps); pass F has not been routed, so no hand-off view carries that tree.
+5.1 ps). On pass F's routed database sign-off's clocks group passes:
+port-register skew 32.44 ps at SS, mean register arrival 572.6 ps at SS,
+and the project's clock report gives register insertion delays of 465.6 to
+699.0 ps at SS (record r44).
 
 Chip-level rules
 ================
@@ -399,8 +402,10 @@ chip applies its own drivers. The ECO database is extracted by the same
 script as the frozen one.
 
 Views of routed databases of the current design were built by ``make
-views`` on pass D's second and third repairs (record r43), neither of them
-signed off, so they serve integration trials only. On the second repair
+views`` on pass F's final database (record r44: its clean route kept
+without the last repair, so its hold and slew misses are in the views) and
+on pass D's second and third repairs (record r43). None of them is signed
+off, so they serve integration trials only. On the second repair
 the models differ by corner as they should: clock to ``s2m_drs_valid`` at
 the smallest load 882.6 ps slow, 666.7 ps typical and 543.6 ps fast; setup
 and hold of ``m2s_req_valid`` -158.5 and 361.5 ps slow, -126.3 and 230.9 ps

@@ -592,6 +592,54 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - 41,469 (61%)
      - not measured
      - r43_third_repair_signoff_tree_ports_eco_clock_pins.rst
+   * - pass F, detailed route
+     - pass F's global route (record r43), route stage as at 619e049
+     - detailed route; sign-off's slack, clocks and routing groups on it
+     - -99.10 at sign-off (TT +2.02), output -108.77
+     - -52.79
+     - -41.24 (22 endpoints)
+     - none (global route)
+     - 0 router violations after 7 steps (33 min); sign-off's routing
+       passes
+     - 25,860 (cells, 59% with macros)
+     - 23,036,600 kB (GNU time, 22.0 GiB), no swap
+     - r44_pass_f_route_and_signoff.rst
+   * - pass F, last repair
+     - last-repair stage of d8f7fbb (hold margin 5 ps), resumed with
+       flow/fix_resume.tcl after db2e086
+     - repair done; incremental detailed route stopped three times on
+       DRT-1231, stopped by hand
+     - -89.56 by the stage's own timing
+     - -46.27 by the repair's table (end points)
+     - +5.00 by the stage's own timing (77 hold buffers)
+     - not reported
+     - 13,324, 17,672 and 18,783 after the first step of each attempt
+     - not reported
+     - 30,516,060 kB (GNU time, first run)
+     - r44_pass_f_route_and_signoff.rst
+   * - pass F, final without repair
+     - the routed database, ``make fix final FIX_REPAIR=0``
+     - final; sign-off in parts, project checks, views
+     - -99.10 at sign-off, output -108.77
+     - -52.79
+     - -41.24
+     - none
+     - 0; drc passes, lvs passes, routing passes
+     - 25,860 (cells), 39,870 (design area, 59%)
+     - 5,495,952 kB (finishing stage)
+     - r44_pass_f_route_and_signoff.rst
+   * - late-change ECO, clock trees for the new flops
+     - second repair's final database of pass D; eco.tcl with repeaters
+       (K, not committed) and 38a2c7b (L, reverted by d962dfa), 3 threads
+     - ECO placement and repair, stopped before the detailed route
+     - new compare -66.35 (K) and -50.21 (L) by the stage's estimate
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not reported
+     - 5,669,516 kB (GNU time, first L run)
+     - r44_pass_f_route_and_signoff.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst,
 the early IR look on the frozen placement in r16_early_ir_look.rst, and the
@@ -612,4 +660,6 @@ are in r41_last_repair_on_the_route.rst; the third repair's route run again,
 the port-register skew's cause and trial and the ECO's clock leaves are in
 r42_route_tail_port_skew_eco_leaves.rst; the third repair at sign-off, the tree's
 port-register move, pass F's global route and the ECO's clock pins in
-r43_third_repair_signoff_tree_ports_eco_clock_pins.rst.
+r43_third_repair_signoff_tree_ports_eco_clock_pins.rst; pass F's detailed
+route, its last repair that did not route, its final database at sign-off
+and the ECO's clock trees in r44_pass_f_route_and_signoff.rst.
