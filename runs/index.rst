@@ -640,6 +640,17 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - not reported
      - 5,669,516 kB (GNU time, first L run)
      - r44_pass_f_route_and_signoff.rst
+   * - late-change ECO on pass F
+     - pass F's final database, ECO stage of d962dfa, 8 threads
+     - ECO placement and repair, stopped before the detailed route
+     - -144.24 by the stage's estimate (frozen paths); new compare -45.88
+     - -82.10 by the stage's estimate
+     - -78.24 by the stage's estimate
+     - not reported
+     - not run
+     - not reported
+     - not measured
+     - r44_pass_f_route_and_signoff.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst,
 the early IR look on the frozen placement in r16_early_ir_look.rst, and the

@@ -15,8 +15,8 @@ What ran on this machine, each in a clean clone:
   (``FIX_REPAIR=0``), then sign-off's groups in parts, the project's
   checks, the hand-off views and the layout pictures on that final
   database;
-- two ECO trials on pass D's second repair, stopped before their detailed
-  route.
+- two ECO trials on pass D's second repair and one on pass F's final
+  database, each stopped before its detailed route.
 
 Pass F's detailed route
 -----------------------
@@ -243,6 +243,18 @@ by the stage's estimate.
        output; three single-flop groups took 2, 1 and 1 copies
 
 In both trials 139,424 of 140,430 frozen cells (99.28%) keep their place.
+
+Trial M: the ECO stage of d962dfa (one new leaf for each frozen leaf, as
+ca03e5e) on pass F's final database, 8 threads at nice, with pass F's own
+synthesis netlist (equal to pass D's but for its source-path attributes)
+and chain listing, stopped at its checkpoint before the detailed route: 148
+new registers in the chains (3,054 to 3,137 flops each), 5 new clock leaf
+buffers; 134,315 of 135,320 frozen cells (99.26%) keep their place, 1,005
+removed, 10,027 added. By the stage's placement estimate the new compare
+into ``r_equal_view`` reads -45.88 ps (``r_equal_older`` +5.64,
+``p_lanes_agree`` +9.87 ps), the whole block -144.24 ps and hold -78.24 ps
+on frozen paths (the start read -144.26 ps by the same estimate before the
+patch, against sign-off's -99.10 ps).
 What limits the compare is where its inputs are: the fold registers sit
 between their input logic and the compare, up to 190 ps of wire buffers
 from the compare's first gate, and the frozen gated branch that clocks them

@@ -28,7 +28,7 @@ What is open, each with its figures in `signoff/pending`:
 - Electrical: 1,486 slew pins and 7 capacitance pins on the unrepaired route (558 and 1 after pass D's third repair).
 - The last-repair stage's incremental route (DRT-1231 at scan-enable pins; cause not traced).
 - Mutants: 25 of 30 against 26 (control 20 of 20). The five survivors change only the payload of a DRAM command that is not valid, or no output, or need more events than the bench's time budget (runs/r34_mutant_tests.rst, runs/r38_mutant_idle_gates.rst).
-- The late change: on pass D's second repair the ECO stage keeps 99.28% of the frozen cells in place, and the new compare into `u_pipeline.r_equal_view` reads -33.70 ps by the stage's estimate with one new clock leaf per frozen leaf (record r43); two clock trees built for the new flops did worse (-66.35 and -50.21 ps, record r44). No ECO run has reached its detailed route, and none has run on pass F, so the ECO has no routed database, GDS, views or sign-off timing.
+- The late change: on pass D's second repair the ECO stage keeps 99.28% of the frozen cells in place, and the new compare into `u_pipeline.r_equal_view` reads -33.70 ps by the stage's estimate with one new clock leaf per frozen leaf (record r43); two clock trees built for the new flops did worse (-66.35 and -50.21 ps, record r44). On pass F's final database the stage keeps 99.26% of the frozen cells in place and the new compare reads -45.88 ps by its estimate (record r44). No ECO run has reached its detailed route, so the ECO has no routed database, GDS, views or sign-off timing.
 - The record row and a whole `signoff run`, and release 1.0.
 
 ## Targets and results
@@ -48,7 +48,7 @@ Figures in the table come from runs in scratch clones at the commits named; each
 | coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | `make ci` at 53bc878 |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | runs/r38_mutant_idle_gates.rst (f255ba6) |
 | idle power | 15% of the workload's | 5.6% (3.870 of 68.685 mW) on pass F's final database with extracted parasitics; 5.7% on pass D's third and second repairs | `make check-idle-power` on pass F (r44), pass D's third repair (r43), second repair (r41) |
-| late change | 95% of frozen cells unmoved | 99.28% on pass D's second repair (not yet run on pass F); the new compare misses by 33.70 ps by the stage's estimate with the new flops' clock pins open through global placement (51.05 ps with leaves of their own, 128.61 ps before); stopped before its route; 99.15% on the placed trial (-6.48 ps, new paths +1.23 ps; not routed) | r44 (trees for the new flops: -66.35 and -50.21 ps, 38a2c7b reverted); r43 (ECO stage of f405964, kept in ca03e5e); r42 (0c938e7); r41 (99ba5f2); runs/r33_eco_new_registers.rst (bf0e1b9) |
+| late change | 95% of frozen cells unmoved | 99.26% on pass F's final database (new compare -45.88 ps by the stage's estimate, r44); 99.28% on pass D's second repair; the new compare misses by 33.70 ps by the stage's estimate with the new flops' clock pins open through global placement (51.05 ps with leaves of their own, 128.61 ps before); stopped before its route; 99.15% on the placed trial (-6.48 ps, new paths +1.23 ps; not routed) | r44 (trees for the new flops: -66.35 and -50.21 ps, 38a2c7b reverted); r43 (ECO stage of f405964, kept in ca03e5e); r42 (0c938e7); r41 (99ba5f2); runs/r33_eco_new_registers.rst (bf0e1b9) |
 | SLVT share | at most 25% of cells | 1.3% (1,822 of 135,320) on pass F's final database; 1.7% (2,348 of 138,397) on pass D's third repair; 0.0% after synthesis | r44 (pass F); r43 (5865cea); pass B |
 | IR drop | 3% of 0.70 V | 2.39% on VDD and 2.40% on VSS at sign-off on pass F's final database; 2.30% and 2.40% on pass D's third repair; early look 1.80% and 2.17%; 4.22% and 4.92% on the first full pass (old grid) | `signoff run --only ...,ir` on pass F (r44) and the third repair (r43); r29; r19 |
 | DRC, LVS | clean | pass F's final database: sign-off's drc passes (3 of 3 items, the deck on 143 of the die's 714 windows as sign-off draws them; 152,430 markers in 16 rules that stock blocks break too are not judged) and lvs passes (7 of 7; metal and vias traced to the cells' pins, ASAP7 has no LVS deck); pass D's second repair: both pass; third repair: lvs fails on 13 shorts of its unfinished route; first full pass: 3 of 22 drc items, 2,618 shorts | r44 (pass F); r43 (c4ceb1f); r41 (99ba5f2); r19 at 96396ab |
