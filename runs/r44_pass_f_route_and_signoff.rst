@@ -154,11 +154,15 @@ Sign-off in parts on this database (``--only`` with an ``--out`` each):
      - 6 of 6 items pass (0 router violations, 1,834,330 um of wire,
        1,748,619 vias); the 7th asks that the row ``zpe:routing`` be
        removed
-   * - clocks
-     - run on the routed database, which the final one keeps unchanged
-       (above): pass
+   * - clocks (6,642 s)
+     - 16 of 16 items pass: port-register skew 32.44 ps at SS, 24.30 ps at
+       TT and 24.98 ps at FF against 47.05 ps (0 of 2,464 port registers
+       over), clock-pin slew 41.8 ps at TT against 60 ps; as on the routed
+       database. The 17th item asks that the row ``zpe:clocks`` be removed,
+       which this record does
    * - sdc, constrained, exceptions
-     - not run on pass F
+     - not judged: the run was stopped by hand after 1 h 30 min so that
+       this record could land (the group took about 1 h 49 min on pass D)
 
 The project's checks on this database: the clock report passes (register
 insertion 465.6 to 699.0 ps at SS), scan shift through all 12 chains
@@ -266,5 +270,7 @@ Flow changes of this record
 ---------------------------
 
 - d8f7fbb: hold margin 5 ps in the last-repair stage.
+- the pending rows ``zpe:clocks``, ``zpe:routing`` and ``zpe:lvs`` are
+  removed, since those groups pass on pass F's final database.
 - db2e086, c65d410: the pin lookup after DRT-1231 and its test case.
 - 38a2c7b, d962dfa: the ECO trial L and its revert.

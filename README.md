@@ -12,7 +12,7 @@ The picture is pass F's GDS: its converged detailed route, kept without the last
 
 Not signed off, and release 1.0 is not declared. The best database of the current design is pass F's final one (record r44): pass E's synthesis to placement (RTL 1f282fa), the tree stage of 6caf871, the global route of ff6a7e4 without repair and the detailed route as at 619e049, kept without the last repair (`FIX_REPAIR=0`), built by hand in a clean clone. Its detailed route converged to 0 violations in 33 minutes with a 22.0 GiB peak and no swap (pass D's took 3 h 34 min and 37.0 GiB). Judged by sign-off in parts:
 
-- pass: routing, lvs, drc, clocks (port-register skew 32.44 ps against 47.05 ps, clock-pin slew 41.8 ps at TT on the routed database that the final one keeps), placement, macros, grid, ir (2.39% and 2.40%), parasitics and corners; antenna is N/A; sdc, constrained and exceptions were not run on pass F
+- pass: routing, lvs, drc, clocks (port-register skew 32.44 ps at SS against 47.05 ps, clock-pin slew 41.8 ps at TT), placement, macros, grid, ir (2.39% and 2.40%), parasitics and corners; antenna is N/A; sdc, constrained and exceptions were not judged on pass F (run stopped so that this record could land)
 - open: setup -99.10 ps at SS (TT +2.02 ps), output setup -108.77 ps, hold -41.24 ps at FF (22 endpoints), and 1,486 slew pins and 7 capacitance pins, since no repair ran on this route.
 
 The project's checks pass on it (clock report, scan shift through the 12 chains, four-state reset run, SLVT 1.3%, idle power 5.6%), and `make views` built its hand-off views. The last-repair stage on this route (d8f7fbb, hold margin 5 ps) repaired to -89.56 ps by its own timing with 77 hold buffers, but its incremental detailed route stopped three times on DRT-1231 at scan-enable pins, each attempt starting with more violations, and was stopped by hand; so make from a clean checkout, which repairs by default, does not yet finish. No whole `signoff run` has judged the current design; the last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
@@ -39,7 +39,7 @@ Figures in the table come from runs in scratch clones at the commits named; each
 |---|---|---|---|
 | clock (clk) | 941 ps at SS, 0.63 V, 100 C | pass F: -99.10 ps at sign-off on its final database (2,156 endpoints, -52.79 ns; TT +2.02 ps), output setup -108.77 ps; its last repair -89.56 ps by its own timing, not routed; pass D: -173.61 ps at sign-off on the third repair (TT -29.24 ps), output -71.30 ps; -188.01 ps on the second repair; pass C: -242.71 ps; first full pass -738 ps | pass F (runs/r44_pass_f_route_and_signoff.rst; tree 6caf871, global route ff6a7e4, repair d8f7fbb); pass D (runs/r43_third_repair_signoff_tree_ports_eco_clock_pins.rst, 5865cea and c4ceb1f; runs/r41_last_repair_on_the_route.rst, 99ba5f2); pass C (runs/r37_pass_c_route_converges.rst); r19 at 96396ab |
 | hold | 10 ps uncertainty at FF | pass F: -41.24 ps at sign-off in func and shift (22 endpoints; no repair on this route), +5.00 ps by its last repair's own timing (not routed); pass D: -22.79 ps on the third repair (6 endpoints), -25.01 ps on the second (3); pass C -52.3 ps; first full pass -137 and -192 ps | r44 (pass F, d8f7fbb); r43 (5865cea, c4ceb1f), r41 (99ba5f2); r37; r19 at 96396ab |
-| port-register skew, clock-pin slew | 47.05 ps at each corner; 60 ps at TT | pass F: 32.44 ps at SS and 41.8 ps at TT on its routed database, sign-off's clocks group passes on the routed database; pass D's repairs 81.10 and 80.86 ps at SS; first full pass 60 ps and 223 ps | r44 (tree stage of 6caf871); r43; r41; r19 at 96396ab |
+| port-register skew, clock-pin slew | 47.05 ps at each corner; 60 ps at TT | pass F: 32.44 ps at SS (24.30 TT, 24.98 FF) and 41.8 ps at TT on its final database, sign-off's clocks group passes; pass D's repairs 81.10 and 80.86 ps at SS; first full pass 60 ps and 223 ps | r44 (tree stage of 6caf871); r43; r41; r19 at 96396ab |
 | routing | M1 to M7 for signals | pass F: detailed route converged to 0 violations in 33 min on 12 threads (22.0 GiB peak, no swap), sign-off's routing group passes; its last repair's incremental route stopped on DRT-1231 three times (not finished); pass D: 0 violations in 3 h 34 min (37.0 GiB), second repair's route clean, third stopped with 37 violations; pass C converged to 3 violations at 46.7 GiB with about 17 GB of swap | r44 (pass F, route stage as at 619e049); r43 (c4ceb1f); r41 (99ba5f2); r40 (1f282fa, route stage of b28d3ba); r37 |
 | sustained throughput | 68.0 GB/s | 68.01 GB/s | bench `+test=workload`, `make ci` at 53bc878 |
 | elided read latency | 7 cycles | 7 cycles worst, 6 best | every bench run with elided reads |
@@ -61,7 +61,7 @@ The test command, which CI runs on every change:
 
     make ci
 
-It runs `signoff run signoff/zpe.toml --only lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placement, and the floorplan and scan check. It passed on a clean checkout of 86e3880 with an empty HOME (5 passed, 0 failed; mutants open at 25 of 30 as in signoff/pending; the placement read -47.83 ps, as pass D of record r39) in 55 minutes at low priority beside the last-repair stage and sign-off runs, and the repository's CI passed on 20f3d0b in 1,751 s. Since then the tree, global-route and ECO stages changed, which CI does not run, and `make test-incremental-route`, which `make ci` runs, gained its time-limit case and (c65d410) a case with an escaped instance name. `.ci/run` then passed by hand on a clean checkout of 0d99c6b with an empty HOME (5 passed, 0 failed) in 29 minutes at low priority beside sign-off runs.
+It runs `signoff run signoff/zpe.toml --only lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placement, and the floorplan and scan check. It passed on a clean checkout of 86e3880 with an empty HOME (5 passed, 0 failed; mutants open at 25 of 30 as in signoff/pending; the placement read -47.83 ps, as pass D of record r39) in 55 minutes at low priority beside the last-repair stage and sign-off runs, and the repository's CI passed on 20f3d0b in 1,751 s. Since then the tree, global-route and ECO stages changed, which CI does not run, and `make test-incremental-route`, which `make ci` runs, gained its time-limit case and (c65d410) a case with an escaped instance name, which passes at c65d410 and fails with the pin lookup before db2e086 (both run by hand; .ci/run itself has not run since 0d99c6b). `.ci/run` then passed by hand on a clean checkout of 0d99c6b with an empty HOME (5 passed, 0 failed) in 29 minutes at low priority beside sign-off runs.
 
 Other targets: `make synth floorplan pdn scan place cts grt route fix final views` (each stage saves its database under `build/zpe/<stage>/` and is redone only when the content of its inputs changes), `make model` (the Murphi models, outside CI), `make pictures`, `make route-pictures` (the global route's demand maps), `make drc-picture` (the detailed router's markers), `make views` and `make eco-views` (the hand-off views of the frozen and the ECO database), and `make signoff` (the whole flow to GDS, the late change, every sign-off check and the project's own checks; hours). `GRT_REPAIR=1` repairs at the global route as before ff6a7e4. A last-repair stage that was stopped in its detailed route resumes from its checkpoint by hand with `openroad -no_init -exit -threads 12 flow/fix_resume.tcl`; `FIX_ROUTE_MINUTES` then bounds the router's table, and a database written at that bound says so in `build/zpe/fix/route_unfinished.txt`.
 
