@@ -311,6 +311,7 @@ module zpe #(
   logic [24:0]  r_page;
   logic         r_same_page;
   logic         r_same_set;
+  logic         r_miss;
   logic         r_head_replay;
   logic         r_join;
   logic         queue_empty;
@@ -386,6 +387,7 @@ module zpe #(
     .r_page              (r_page),
     .r_same_page         (r_same_page),
     .r_same_set          (r_same_set),
+    .r_miss              (r_miss),
     .r_head_replay       (r_head_replay),
     .r_join              (r_join),
     .queue_empty         (queue_empty),
@@ -468,6 +470,7 @@ module zpe #(
     .p_page         (p_page),
     .r_same_page    (r_same_page),
     .r_same_set     (r_same_set),
+    .r_miss         (r_miss),
     .r_head_replay  (r_head_replay),
     .r_join         (r_join),
     .head_done      (head_done),

@@ -21,6 +21,7 @@ module zpe_pipeline
   output logic [24:0]                r_page,
   output logic                       r_same_page,
   output logic                       r_same_set,
+  output logic                       r_miss,
   output logic                       r_head_replay,
   input  logic                       r_join,
   input  logic                       queue_empty,
@@ -280,6 +281,7 @@ module zpe_pipeline
   logic [31:0]  r_index_select;
   logic [127:0] r_read_pattern;                         // r_view.pattern of a read, for the response
   logic [1:0]   r_read_kind;                            // state of a read's page, for the response
+  logic         r_pattern_event;                        // pattern of the read's page written on the last edge
   logic         r_mask_full;
   logic         r_mask_gap_one;
   logic [5:0]   r_mask_gap_line;
@@ -403,13 +405,15 @@ module zpe_pipeline
   assign t_current = patch_view(t_consumed, ev, ev_row, t_track, t_near);
   assign t_track_current = patch_match(t_track, ev, t_near.page);
 
-  // On a miss the victim's row is read, since an install at R writes it back.
-  assign row_lookup = t_valid && (t_request.kind != KIND_INVALIDATE) && ((|t_current.hits) || t_current.tags_read);
+  // On a miss the victim's row is read, since an install at R writes it back. An invalid
+  // victim has no row to write back, and its macro is not read.
+  assign row_lookup = t_valid && (t_request.kind != KIND_INVALIDATE) &&
+                      ((|t_current.hits) || (t_current.tags_read && !invalid_found));
 
   // The leaf data macros are enabled from the compare results directly, without the encoded
-  // way. The victim way is read beside a hit, so that no hit-or-miss decision stands between
-  // the tag macros and the enables. The event's install is known from registers and only
-  // steers the select.
+  // way. A valid victim's way is read beside a hit, so that no hit-or-miss decision stands
+  // between the tag macros and the enables. The event's install is known from registers and
+  // only steers the select.
   logic [WAYS-1:0] t_fallback;
   logic [WAYS-1:0] t_read_ways;
   logic            t_event_install;
@@ -417,9 +421,7 @@ module zpe_pipeline
 
   always_comb begin
     t_fallback = '0;
-    if (invalid_found) begin
-      t_fallback[invalid_way] = 1'b1;
-    end else begin
+    if (!invalid_found) begin
       t_fallback[victim_counter] = 1'b1;
     end
   end
@@ -706,6 +708,7 @@ module zpe_pipeline
   end
 
   assign r_track_current = patch_match(r_track, ev, r_near.page);
+  assign r_miss = r_summary && !r_hit;
 
   // The mask is completed from what the request saw on the way into R. A line the event
   // adds can only close a single remaining gap, so the 64-bit reduction stays off R.
@@ -791,7 +794,7 @@ module zpe_pipeline
   assign synth_pattern = r_current.pattern;
   assign synth_expected = r_expected;
   assign expected_kind = r_read_kind;
-  assign expected_pattern = r_read_pattern;
+  assign expected_pattern = r_pattern_event ? ev.pattern : r_read_pattern;
   assign ndr_tag = r_request.tag;
   assign clear_region = r_page[24:9];
   assign write_back_row = r_current.row;
@@ -899,23 +902,28 @@ module zpe_pipeline
   end
 
   // A read that finds its page elided on the way into R is expected to be answered at R
-  // from the state bits and pattern it carries. The response output takes them from copies
-  // loaded for reads only, which keep its 512 loads off r_view and the decision.
+  // from the state bits and pattern it carries. The guess takes the summary bit, hit and
+  // state formed with the decision of that edge, since a commit of the read's own page can
+  // be decided as the read enters R. The response output takes the state and pattern from
+  // copies loaded for reads only, which keep its 512 loads off r_view and the decision. A
+  // pattern written by that commit reaches R in the event register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_expected <= 1'b0;
     end else begin
-      r_expected <= p_valid && (p_request.kind == KIND_READ) && p_current.summary && (|p_current.hits) &&
-                    (state_at(p_current.row, p_index_select) != STATE_BACKED);
+      r_expected <= p_valid && (p_request.kind == KIND_READ) && p_summary_next && p_hit_next &&
+                    (p_state_next != STATE_BACKED);
     end
   end
 
   always_ff @(posedge clk) begin
     if (p_valid && (p_request.kind == KIND_READ)) begin
       r_read_pattern <= p_current.pattern;
-      r_read_kind <= state_at(p_current.row, p_index_select);
+      r_read_kind <= p_state_next;
     end
   end
+
+  assign r_pattern_event = ev.pattern_valid && r_near.pattern_set && r_near.pattern_tag;
 
   // STAGE CONTENTS
   always_ff @(posedge clk) begin
@@ -1004,8 +1012,10 @@ module zpe_pipeline
                      ev.track_allocate, ev.track_set, ev.track_drop, ev.free_push});
 
   // CHECKS
+  // The state bits are exact where the decision reads them, for a page that hits in a region
+  // whose summary bit is set.
   row_state_exact: assert property (@(posedge clk) disable iff (!rst_n)
-    !(r_valid) || (r_state == row_state(r_current.row, r_page[4:0])));
+    !(r_valid && r_summary && r_hit) || (r_state == row_state(r_current.row, r_page[4:0])));
   summary_exact: assert property (@(posedge clk) disable iff (!rst_n) !(r_valid) || (r_summary == r_current.summary));
   hit_exact: assert property (@(posedge clk) disable iff (!rst_n) !(r_valid) || (r_hit == (|r_current.hits)));
   complete_exact: assert property (@(posedge clk) disable iff (!rst_n)

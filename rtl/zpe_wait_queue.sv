@@ -19,6 +19,7 @@ module zpe_wait_queue
   input  logic [24:0]            p_page,
   input  logic                   r_same_page,
   input  logic                   r_same_set,
+  input  logic                   r_miss,                // leaf miss of the request at R
   input  logic                   r_head_replay,
   output logic                   r_join,
 
@@ -57,7 +58,9 @@ module zpe_wait_queue
   head_state_t            head_state;
 
   // MATCH
-  // A later request joins behind an entry for its page, or behind a fill of its leaf set.
+  // A later request joins behind an entry for its page, or behind a fill of its leaf set if
+  // it misses the leaf cache too. One that hits is decided at once, so that an elided read
+  // keeps its latency.
   // Pages are compared a cycle early, at P. An entry pushed on the last edge was the request
   // at R then, so the pipeline's own compare with it is used instead.
   logic [WAIT_DEPTH-1:0] page_near;
@@ -80,7 +83,7 @@ module zpe_wait_queue
       same_page[e] = fresh[e] ? r_same_page : page_near[e];
       same_set[e] = fresh[e] ? r_same_set : set_near[e];
       hits[e] = valid[e] && !(r_head_replay && (head == INDEX_WIDTH'(e))) &&
-                (same_page[e] || ((needs[e] == NEED_FILL) && same_set[e]));
+                (same_page[e] || ((needs[e] == NEED_FILL) && same_set[e] && r_miss));
     end
   end
 

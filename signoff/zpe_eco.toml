@@ -80,6 +80,11 @@ names = ["s2m_drs_opcode", "s2m_ndr_opcode"]
 reason = "DRS always carries MemData and NDR always Cmp, both opcode 3'b000"
 
 [[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave inserts no wait states, so it needs neither the SEQ and NONSEQ nor the IDLE and BUSY distinction; htrans[1] alone marks a transfer"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes between clk and hclk flops"
