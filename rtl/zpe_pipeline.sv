@@ -708,7 +708,7 @@ module zpe_pipeline
   end
 
   assign r_track_current = patch_match(r_track, ev, r_near.page);
-  assign r_miss = r_summary && !r_hit;
+  assign r_miss = r_summary && !r_hit && (r_request.kind != KIND_INVALIDATE);
 
   // The mask is completed from what the request saw on the way into R. A line the event
   // adds can only close a single remaining gap, so the 64-bit reduction stays off R.

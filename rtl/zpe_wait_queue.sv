@@ -59,8 +59,8 @@ module zpe_wait_queue
 
   // MATCH
   // A later request joins behind an entry for its page, or behind a fill of its leaf set if
-  // it misses the leaf cache too. One that hits is decided at once, so that an elided read
-  // keeps its latency.
+  // it misses the leaf cache too. One that hits, and a MemInv, which reads no leaf, are
+  // decided at once, so that an elided read keeps its latency.
   // Pages are compared a cycle early, at P. An entry pushed on the last edge was the request
   // at R then, so the pipeline's own compare with it is used instead.
   logic [WAIT_DEPTH-1:0] page_near;
