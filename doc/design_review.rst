@@ -150,8 +150,8 @@ Findings
      - high
      - A request waits at most one cycle between its handshake and S.
        Requests that wait for a fill, a materialization or a credit leave the
-       pipeline for the wait queue, and only later requests to the same page
-       or leaf set queue behind them.
+       pipeline for the wait queue, and only later requests to the same page,
+       or misses in the same leaf set, queue behind them.
      - latency (elided reads with busy channels, DRAM reads and
        materializations), workload. Goal bench_max_elided_read_cycles at most
        7 over all runs.
@@ -284,8 +284,9 @@ to be decided. Each counterexample is now a phase of a bench run.
        is still queued, the replay goes first on dram_req, and the pattern
        line then overwrites it.
      - high
-     - The write replays only after the last materialization line has been
-       accepted on dram_req.
+     - The write replays only after the last materialization line has left
+       the background FIFO for the DRAM port's command registers, which no
+       host command can pass.
      - page_state. allocator (materializations with dram_req_ready at 50% and
        dram_wr_ready at 60%).
    * - M6

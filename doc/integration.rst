@@ -108,7 +108,9 @@ specification (section Integration rules). At chip level they mean:
   freed, and only then returns its first alloc and free credits. The block
   counts both kinds of credit from 0 after the reset and keeps its host
   ports closed until its SRAM initialization (256 cycles) has ended and one
-  credit of each kind has arrived.
+  credit of each kind has arrived. The allocator returns no credit before
+  the fourth clk edge after rst_n rises. The block drops a credit on the
+  first two edges, and the third covers a rise close to the first.
 * After each core reset the block's requests for one page alternate, free
   first. An alloc for a page is sent only after its free, and only to
   materialize it. Grants answer allocs in order, and the block has at most
@@ -284,6 +286,9 @@ Scan
 * The kit's scan flop has an inverted output, and each chain inverts data at
   each stage. The test pattern tools must account for this.
 * The four reset synchronizer flops are not on any chain.
+* Each scan_out is driven by a buffer from the last flop of its chain (tied
+  low in the RTL). In functional use it follows that flop and carries no
+  meaning.
 
 Late change
 ===========

@@ -65,7 +65,8 @@ Clocks, resets and scan
      - out
      - 12
      - shift
-     - Scan chain outputs. Low in functional use.
+     - Scan chain outputs. Driven by the last flop of each chain (tied low
+       in the RTL), and not meaningful in functional use.
 
 CXL.mem host side (west)
 ------------------------
@@ -542,7 +543,9 @@ Elision
 
 Elision is on while CTRL.ELIDE_EN (as last copied into clk) is 1 and
 STATUS.BASE_LATCHED is 1. While it is off no tracker entry is allocated and no
-page commits. Pages already elided stay elided and are served as above.
+page commits. Entries taken before it went off go on counting lines, and an
+entry that completes is freed without a commit. Pages already elided stay
+elided and are served as above.
 
 Line classes
 ------------
@@ -569,8 +572,9 @@ state backed.
 * Any other write to a tracked page (partial, class none, another class or
   another pattern) drops the entry.
 * An entry is touched when it is taken and by each write that keeps it.
-* A write that cancels a queued free is not tracked. The next full-line write
-  to the page starts tracking it.
+* A write that cancels a queued free is not tracked, and neither is the
+  replayed write of a materialization. The next full-line write to the page
+  starts tracking it.
 * Reads and MemInv do not touch the tracker.
 * The write itself goes to DRAM as for a backed page, whatever the tracker
   does.
@@ -583,13 +587,15 @@ write goes to DRAM as well. The commit:
 
 * sets a zero page to state zero,
 * gives a pattern page way 0 of its pattern set if free, else way 1, and state
-  pattern. With both ways taken the page stays backed and PATTERN_FULL counts
-  one,
+  pattern,
 * sets the region's summary bit if it was clear, and then queues a region clear
   (the region's two leaf lines written as zeros with full mask) on the DRAM
   port ahead of any later fill or write-back,
 * queues free(page), and counts one in ZERO_PAGES or PATTERN_PAGES,
 * frees the tracker entry.
+
+A pattern page that finds both ways taken does not commit. Only the last step
+happens: the entry is freed, the page stays backed, and PATTERN_FULL counts one.
 
 A queued free is sent on the allocator link only after all DRAM commands that
 were in the host DRAM command FIFO at the commit, the completing write
@@ -616,8 +622,9 @@ queue, and the materializer then:
 MATERIALIZED or REFUSED counts one when the grant arrives, before the replay.
 
 The 64 lines are accepted on dram_req before the replayed write's command.
-Their order among themselves is free. Lines of the materialization are queued
-for DRAM only after the grant.
+The replayed write's NDR can come before the last lines are accepted on
+dram_req. The order of the lines among themselves is free. Lines of the
+materialization are queued for DRAM only after the grant.
 
 Late change: writes equal to the page
 -------------------------------------
@@ -707,12 +714,14 @@ one. The block is written back like any other when it is evicted, so its pages
 stay lost until the next core reset. A commit in a region whose bit was clear
 needs no fill.
 
-A request joins the wait queue behind an entry that holds its page, or behind
-an entry that waits for a fill of its leaf set. MemInv joins as well. A
-request that misses while a fill is outstanding joins the queue and starts no
-fill of its own. Only the head of the queue replays, and an entry keeps its
-place until its replay is decided, so later requests to its page are decided
-after it. A head that misses again at its replay, because a later fill took its
+A request joins the wait queue behind an entry that holds its page, and a
+request that misses the leaf cache joins behind an entry that waits for a fill
+of its leaf set. A request that hits, or whose region bit is clear, does not
+wait for the fill of another block. MemInv joins behind an entry for its page
+as well. A request that misses while a fill is outstanding joins the queue and
+starts no fill of its own. Only the head of the queue replays, and an entry
+keeps its place until its replay is decided, so later requests to its page are
+decided after it. A head that misses again at its replay, because a later fill took its
 way, starts a new fill. One request can therefore cause more than one fill of
 its block on dram_req.
 
@@ -722,9 +731,10 @@ S2M responses
 * DRS carries synthesized responses and DRAM read data. Synthesized responses
   go first, and DRAM read data waits in a skid of 4 lines. dram_rd_ready is low
   while the skid cannot take another return.
-* While the oldest DRAM read data in the skid has waited 8 cycles or more
-  since its dram_rd handshake, m2s_req_ready is low, so a DRS slot opens. The
-  responses of the reads already accepted when ready drops still go first.
+* m2s_req_ready is low at every edge from the ninth after the dram_rd
+  handshake of the oldest data in the skid up to the edge after the one on
+  which that data leaves the skid for DRS, so a DRS slot opens. The responses
+  of the reads already accepted when ready drops still go first.
   With s2m_drs_ready high, DRAM read data leaves on DRS within 16 cycles of
   its dram_rd handshake.
 * NDRs leave in the order their requests pass stage R, which is request order
@@ -805,6 +815,9 @@ Allocator link
 
 * Alloc and free credits are counted apart, from 0 after each core reset. Each
   request uses one credit of its kind. At most one request is sent per cycle.
+* The allocator returns no credit before the fourth clk edge after rst_n
+  rises. A credit on the first two edges is dropped, and the third covers a
+  rise close to the first edge.
 * When an alloc and a free are both waiting with credits, they alternate. A
   waiting alloc never blocks a free.
 * Grants answer allocs in order. The block has at most one alloc open.
@@ -958,6 +971,11 @@ values:
    * - 0x3
      - Host ports open, base latched
 
+A read whose address phase is sampled on the fifth hclk edge after rst_n
+falls, or on a later one, returns STATUS 0x4 and counters of 0. The fall
+reaches a read on the fourth edge through the synchronizer and the snapshot,
+and the fifth covers a fall close to the first edge.
+
 The core sets its BASE_LATCHED when it latches LEAF_BASE, at the first
 configuration copy after its initialization in which BASE_VALID is 1, and
 only a core reset clears it. Clearing BASE_VALID does not. STATUS.BASE_LATCHED
@@ -989,7 +1007,8 @@ Latency and throughput
 
 Elided read latency is measured for a read of a zero, pattern or lost page that
 hits the metadata cache (summary bit set, leaf block resident, no wait-queue
-entry for its page), with s2m_drs_ready high from its handshake on:
+entry for its page), with no earlier synthesized response still waiting for
+S2M DRS and s2m_drs_ready high from its handshake on:
 
   elided_read_cycles = (edge on which s2m_drs_valid is first sampled high with
   the read's tag) - (edge on which the request handshake is sampled) - 1
@@ -1020,8 +1039,8 @@ before the handshake, by m2s_req_ready or m2s_rwd_ready low:
 * while a response place, a host DRAM command place, a wait-queue place or a
   free-queue place is not free for the request and all requests in flight,
   those in the wait queue included,
-* m2s_req_ready while the oldest DRAM read data in the DRS skid has waited 8
-  cycles or more (see S2M responses),
+* m2s_req_ready while DRAM read data has waited 8 cycles in the DRS skid, on
+  the edges given in S2M responses,
 * while a request from the wait queue waits to re-enter the pipeline (two
   cycles at most),
 * while a metadata write has waited 16 cycles in the update buffer for a free
@@ -1053,13 +1072,17 @@ These depths decide when a ready drops or a request waits at the ports.
    * - Host DRAM command FIFO
      - 12
      - Every request in flight holds a place. Commands wait here while
-       dram_req_ready is low.
+       dram_req_ready is low. The dram_req output register and its skid hold
+       two more, so with dram_req_ready held low from idle, 14 requests that
+       go to DRAM are accepted.
    * - Wait queue
      - 8
      - Requests waiting for a fill, a materialization or a credit, in order.
    * - Free queue
      - 16
-     - Frees waiting for earlier DRAM commands or a free credit.
+     - Every request in flight holds a place. Frees wait here for earlier
+       DRAM commands or a free credit. Both M2S readies drop when none is
+       left.
    * - Background DRAM FIFO
      - 8
      - Background commands take dram_req first when more than 4 wait.
@@ -1124,7 +1147,9 @@ Requests that meet
    * - Materialization with requests to other pages
      - They go on. Their order against the materialization is free.
    * - Fill with later requests to the same leaf set
-     - They wait behind it in order. Requests to other sets go on.
+     - Requests to its page and requests that miss the leaf cache wait
+       behind it in order. Requests that hit and requests whose region bit
+       is clear go on.
    * - Request to a page whose earlier request is in the wait queue or
        replaying from it
      - Decided after it, also when the earlier request misses again at its
@@ -1190,7 +1215,8 @@ with both clocks running.
      - As rst_n alone.
    * - AHB (hclk)
      - Keeps working. Configuration is kept and copied again after the core
-       initializes. STATUS reads 0x4 and the counters 0 meanwhile.
+       initializes. STATUS reads 0x4 and the counters 0 until then, from the
+       edge given in STATUS.
      - Registers return to their reset values. ahb_hreadyout is low until the
        reset has passed the hclk synchronizer.
      - As hresetn alone. Software must set LEAF_BASE and CTRL again.

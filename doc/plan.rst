@@ -113,13 +113,16 @@ next cycle sees the first one's way as taken.
 Read path
 ---------
 
-Each request reads the summary macro. If the region's bit is clear, the page
-is backed and no other macro is read. The leaf tags are read when the bit is
-set, and also for a write to a tracked page, which may commit. On a tag hit the
-leaf row of the hit way is read, and on a miss the victim's row, so that an
-install can write back the victim. A pattern page also reads the pattern
-table. At R the request is decided: synthesize a response, send to DRAM,
-commit, materialize, or wait for a fill.
+Each request reads the summary macro. If the region's bit is clear, the page is
+backed and no other macro is read. The leaf tags are read when the bit is set,
+and also for a write to a tracked page, which may commit. The leaf-data macros
+are enabled from the tag compare, before hit or miss is decided. When all eight
+ways are valid, the hit way is read together with the victim chosen by the
+counter, so that an install on a miss can write back the victim. When the set
+has an invalid way, the victim is that way and has no row to write back, so a
+hit reads only its own way and a miss reads no leaf-data macro. A pattern page
+also reads the pattern table. At R the request is decided: synthesize a
+response, send to DRAM, commit, materialize, or wait for a fill.
 
 Metadata writes go through update buffers. The leaf rows, leaf tag rows and
 pattern-table ways are buffered as whole rows. A lookup whose row is buffered
@@ -167,8 +170,8 @@ read or write.
        tracker page match.
    * - 3
      - D
-     - 8-way tag compare, leaf-data read of the hit way, candidate pattern
-       read.
+     - 8-way tag compare, leaf-data read of the hit way (and of the victim
+       in a full set), candidate pattern read.
    * - 4
      - P
      - Page state decoded, pattern-table read for a pattern page.
@@ -279,9 +282,11 @@ Wait queue
 
 A request that cannot complete at R (leaf miss, materialization, missing
 credit) leaves the pipeline for the wait queue, 8 whole requests in order. A
-later request joins behind it when an entry holds its page, or when an entry
-waiting for a fill has its leaf set. MemInv joins as well, so NDRs for a line
-keep request order.
+later request joins behind it when an entry holds its page, or when it misses
+the leaf cache and an entry waiting for a fill has its leaf set. A request that
+hits, or whose region bit is clear, does not wait for the fill of another
+block of its set, so an elided read that hits keeps its latency. MemInv joins
+behind an entry for its page as well, so NDRs for a line keep request order.
 
 Only the head replays. Its fill or materialization starts from the decision at
 R, either when it enters an empty queue or when it reaches the head. A replay
@@ -341,12 +346,15 @@ Materialization
 A write to a zero or pattern page whose free has already left goes to the wait
 queue. The materializer sends alloc(page), waits for the grant, writes the 64
 lines of the page with the pattern (or zeros) at full mask through the
-background FIFO, and waits until the last of them has been accepted on dram_req
-before the write replays. Replaying once the lines are only queued is not
-enough, because the host FIFO can win the channel and the write would then be
-overwritten by the pattern line of its own address. At R the replay sets the
-page backed, releases its pattern way and goes to DRAM as a normal write with
-its byte mask. Later requests to the page wait behind it in the wait queue.
+background FIFO. The write replays once the last line has left the background
+FIFO for the DRAM port's command registers, which no host command can pass. Its
+command therefore follows the 64 lines on dram_req, while its NDR can come
+before the last of them is accepted. Replaying while lines are still in the
+background FIFO is not enough, because the host FIFO can win the channel and
+the write would then be overwritten by the pattern line of its own address. At
+R the replay sets the page backed, releases its pattern way and goes to DRAM as
+a normal write with its byte mask. Later requests to the page wait behind it in
+the wait queue.
 
 The cost is the alloc round trip, 64 background write slots and the replay
 (7 cycles). Writing the 64 lines and then the write gives the same DRAM
@@ -836,7 +844,7 @@ Areas are from the SIZE lines of the kit's LEF views.
      - fakeram_256x64
      - 8
      - One way each, 32 pages of 2 bits per row
-     - Hit way on a tag hit, victim way on a miss
+     - Hit way, and the victim way when all eight ways are valid
      - 8 x 702.2
    * - Pattern tags
      - fakeram7_256x32
@@ -1605,7 +1613,7 @@ the ten variants fails:
      - Region clear
      - Fill reads a leaf line never written since reset
    * - page_state
-     - Replay after the materialization lines are accepted
+     - Replay after the materialization lines leave the background FIFO
      - DRAM read returns data other than the last write
    * - page_state
      - Host ports wait for the first credits
@@ -1649,7 +1657,7 @@ M13 of the design review results.
      - ordinary and core_reset, region clear (leaf lines filled with random
        data first)
    * - M5
-     - Replay before the materialization lines are accepted
+     - Replay before the materialization lines leave the background FIFO
      - allocator, materializations with dram_req_ready at 50% and
        dram_wr_ready at 60%
    * - M6
@@ -1684,7 +1692,7 @@ Writing the models settled four rules that the plan had left open. Each is
 now part of this plan and the interface specification:
 
 * A materialization replays its write only after the last of its 64 lines has
-  been accepted on dram_req (M5).
+  left the background FIFO for the DRAM port's command registers (M5).
 * A change decided at R, or a leaf install by a fill, is also applied to the
   rows that requests between T and R have already read (M11). The bypass at R
   alone misses an update that has drained to its macro after the request read

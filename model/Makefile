@@ -19,7 +19,7 @@ VARIANTS := \
   page_state.FREE_WAITS_FOR_HOST_COMMANDS \
   page_state.SEPARATE_CREDITS \
   page_state.REGION_CLEAR \
-  page_state.REPLAY_AFTER_LINES_ACCEPTED \
+  page_state.REPLAY_AFTER_LINES_LEAVE_FIFO \
   page_state.WAIT_FOR_FIRST_CREDITS \
   pipeline.WAY_VALID_AT_R \
   pipeline.FORWARD_IN_FLIGHT \

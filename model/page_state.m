@@ -14,7 +14,7 @@ const
   FREE_WAITS_FOR_HOST_COMMANDS: 1;
   SEPARATE_CREDITS: 1;
   REGION_CLEAR: 1;
-  REPLAY_AFTER_LINES_ACCEPTED: 1;
+  REPLAY_AFTER_LINES_LEAVE_FIFO: 1;
   WAIT_FOR_FIRST_CREDITS: 1;
 
 -- TYPES
@@ -617,7 +617,7 @@ begin
   case MaterializeLine:
     assert backing[command.page] "materialization line to a page without backing";
     dram[command.page][command.line] := command.data;
-    if REPLAY_AFTER_LINES_ACCEPTED = 1 then
+    if REPLAY_AFTER_LINES_LEAVE_FIFO = 1 then
       assert materializer = WritingLines & lines_outstanding > 0 "materialization line not expected";
       lines_outstanding := lines_outstanding - 1;
       if lines_outstanding = 0 then
@@ -698,7 +698,7 @@ begin
       background_fifo[background_count - 1].line := l;
       background_fifo[background_count - 1].data := pattern;
     endfor;
-    if REPLAY_AFTER_LINES_ACCEPTED = 1 then
+    if REPLAY_AFTER_LINES_LEAVE_FIFO = 1 then
       materializer := WritingLines;
       lines_outstanding := LINES;
     else
