@@ -18,7 +18,7 @@ FLOW_COMMON := flow/load.tcl flow/rc.tcl
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 
-.PHONY: test-incremental-route all pictures route-pictures drc-picture synth floorplan pdn scan place ir check-floorplan check-slvt early model bench ci ci-signoff clean FORCE
+.PHONY: all pictures route-pictures drc-picture synth floorplan pdn scan place ir check-floorplan check-slvt early model bench ci ci-signoff clean FORCE
 
 all: place
 
@@ -124,8 +124,6 @@ ci-signoff:
 ci:
 	@mkdir -p build/ci
 	@: > build/ci/summary.txt
-	@if $(MAKE) --no-print-directory test-incremental-route; then echo "PASS test-incremental-route" >> build/ci/summary.txt; \
-	else echo "FAIL test-incremental-route" >> build/ci/summary.txt; fi
 	@if $(MAKE) --no-print-directory ci-signoff; then echo "PASS ci-signoff" >> build/ci/summary.txt; \
 	else echo "FAIL ci-signoff" >> build/ci/summary.txt; fi
 	@if $(MAKE) --no-print-directory place; then \
@@ -140,12 +138,6 @@ ci:
 	fi
 	@cat build/ci/summary.txt
 	@! grep -q '^FAIL' build/ci/summary.txt
-
-# The retry of the incremental detailed route (flow/incremental_route.tcl),
-# on a one-flop block with a stand-in router.
-test-incremental-route:
-	@mkdir -p build/test_incremental_route
-	TEST_DIR=build/test_incremental_route $(OPENROAD) scripts/test_incremental_route.tcl
 
 clean:
 	rm -rf build/zpe build/signoff build/eco

@@ -101,7 +101,7 @@ endif
 
 $(BUILD)/fix/inputs.sha: $(BUILD)/route/zpe.odb $(FIX_PARASITICS) FORCE
 	@scripts/stamp $@ --value "SETUP_REPAIR_PERCENT=$(SETUP_REPAIR_PERCENT)" --value "FIX_REPAIR=$(FIX_REPAIR)" $(BUILD)/route/zpe.odb $(FIX_PARASITICS) \
-	  flow/fix.tcl flow/ties.tcl flow/incremental_route.tcl flow/route_table.tcl $(BACKEND_COMMON)
+	  flow/fix.tcl flow/ties.tcl flow/route_table.tcl $(BACKEND_COMMON)
 
 $(BUILD)/fix/zpe.odb: $(BUILD)/fix/inputs.sha
 	$(TIMED) $(OPENROAD) -threads 12 flow/fix.tcl 2>&1 | tee $(@D)/log.txt

@@ -58,7 +58,7 @@ ECO_INPUTS := $(ECO_START) $(ECO_CHAINS) $(BUILD)/synth/zpe.v $(ECO)/synth/zpe.v
 ECO_THREADS ?= 8
 
 $(ECO)/final/inputs.sha: $(ECO_INPUTS) FORCE
-	@scripts/stamp $@ $(ECO_INPUTS) flow/eco.tcl flow/incremental_route.tcl flow/route_table.tcl $(BACKEND_COMMON)
+	@scripts/stamp $@ $(ECO_INPUTS) flow/eco.tcl flow/route_table.tcl $(BACKEND_COMMON)
 
 $(ECO_FINAL) &: $(ECO)/final/inputs.sha
 	rm -f $(ECO_FINAL)

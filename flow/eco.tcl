@@ -298,7 +298,7 @@ set ::clock_tree_built $routed_start
 source flow/constraints.tcl
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 source flow/rc.tcl
-source flow/incremental_route.tcl
+source flow/route_table.tcl
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* DHL* *_R}
 set_dont_use $dont_use
 estimate_parasitics -placement
@@ -317,7 +317,7 @@ foreach inst [$block getInsts] {
 }
 
 # A routed start gives its filler cells up to the new cells, and keeps its
-# global routes, so that only the touched nets are routed again. A placed
+# global routes, so that only the touched nets get new guides. A placed
 # start serves for trials and stops after placement.
 if {$routed_start} {
   set stage final
@@ -327,10 +327,6 @@ if {$routed_start} {
   set_global_routing_layer_adjustment M4-M7 0.15
   remove_fillers
   global_route -start_incremental
-  set pin_counts [dict create]
-  foreach net [$block getNets] {
-    dict set pin_counts [$net getName] [$net getITermCount]
-  }
 } else {
   set stage place
 }
@@ -436,7 +432,6 @@ foreach {cell pin direction signal} $connections {
 # CHANGED END PINS
 # A clock gate that the tree stage copied shares its enable with the copies
 # through a buffer, whose input is then the end pin.
-set left_nets [dict create]
 foreach end $changed {
   regexp {^(.+)\.([^.]+)$} $end -> inst_name pin
   set inst [find_inst $inst_name]
@@ -446,7 +441,6 @@ foreach end $changed {
     set iterm [$enable_buffer findITerm A]
   }
   if {[$iterm getNet] ne "NULL"} {
-    dict set left_nets [[$iterm getNet] getName] 1
     $iterm disconnect
   }
   $iterm connect [patch_net [dict get $end_signals $end]]
@@ -570,7 +564,6 @@ foreach name [lsort [dict keys $new_registers]] {
 
   set scan_input [$target findITerm SI]
   set chain_net [$scan_input getNet]
-  dict set left_nets [$chain_net getName] 1
   $scan_input disconnect
   [$inst findITerm SI] connect $chain_net
   $scan_input connect [[$inst findITerm QN] getNet]
@@ -806,46 +799,13 @@ if {!$routed_start} {
 }
 
 # ROUTING
-# Every net of a new cell or of a frozen cell with another master is
-# routed again, as are the nets that the end pins left and every net that
-# gained or lost a pin.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isBlock] || [string match {TAPCELL*} [[$inst getMaster] getName]]
-      || ([dict exists $frozen_masters $inst] && [$inst getMaster] eq [dict get $frozen_masters $inst])} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict set touched [$iterm getNet] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  if {[dict exists $left_nets $name] || ![dict exists $pin_counts $name]
-      || [dict get $pin_counts $name] != [$net getITermCount]} {
-    dict set touched $net 1
-  }
-}
-foreach inst $new_flops {
-  dict set touched [[$inst findITerm CLK] getNet] 1
-}
-foreach leaf $new_leaves {
-  dict set touched [[$leaf findITerm A] getNet] 1
-}
-dict for {net -} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# The nets of new and changed cells get guides of their own, and every net
+# is routed again from its guides (flow/route_table.tcl).
 global_route -end_incremental -congestion_report_file build/eco/final/congestion.rpt
 # Checkpoint before the detailed route, as in the last-repair stage.
 write_db build/eco/final/zpe_placed.odb
-incremental_detailed_route build/eco/final/route.log -output_drc build/eco/final/drc.rpt -verbose 1
+destroy_signal_wires
+route_every_net "" -output_drc build/eco/final/drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }

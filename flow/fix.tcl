@@ -8,7 +8,7 @@ source flow/constraints.tcl
 # cuts only its setup here.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 source flow/rc.tcl
-source flow/incremental_route.tcl
+source flow/route_table.tcl
 source flow/ties.tcl
 # Twelve threads, as the detailed route stage.
 set_thread_count 12
@@ -199,7 +199,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# WIRES OF TOUCHED NETS
+# CHANGED CELLS AND NETS
 set touched {}
 set changed 0
 set swapped 0
@@ -227,22 +227,19 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 puts "fix: $swapped cells resized within their footprint keep their wires;\
-  $changed cells added, resized or moved, [dict size $touched] nets rerouted"
+  $changed cells added, resized or moved, [dict size $touched] nets changed"
 
-# ROUTING OF TOUCHED NETS
+# ROUTING
+# The changed nets get new guides, and every net is routed again from its
+# guides (flow/route_table.tcl).
 global_route -end_incremental -resistance_aware -congestion_report_file build/zpe/fix/congestion.rpt
-# Checkpoint before the detailed route, which takes over two hours here:
-# the global router's guides are kept in the database, so a route that is
-# stopped can start again from this file.
+# Checkpoint before the detailed route: the global router's guides are kept
+# in the database, so a route that is stopped can start again from this file
+# (flow/fix_resume.tcl).
 write_db build/zpe/fix/zpe_repaired.odb
-incremental_detailed_route build/zpe/fix/route.log -output_drc build/zpe/fix/drc.rpt -verbose 1
+destroy_signal_wires
+route_every_net "" -output_drc build/zpe/fix/drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "fix: some nets are not routed"
 }

@@ -13,7 +13,7 @@
 # sign-off's drc and routing groups judge it as it is.
 source flow/load.tcl
 read_db build/zpe/fix/zpe_repaired.odb
-source flow/incremental_route.tcl
+source flow/route_table.tcl
 set_thread_count 12
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -22,7 +22,8 @@ if {[info exists ::env(FIX_ROUTE_MINUTES)] && $::env(FIX_ROUTE_MINUTES) ne ""} {
   set ::route_deadline [expr {[clock seconds] + 60 * $::env(FIX_ROUTE_MINUTES)}]
   puts "fix_resume: the router's table stops after $::env(FIX_ROUTE_MINUTES) minutes"
 }
-incremental_detailed_route build/zpe/fix/route.log -output_drc build/zpe/fix/drc.rpt -verbose 1
+destroy_signal_wires
+route_every_net "" -output_drc build/zpe/fix/drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "fix_resume: some nets are not routed"
 }
