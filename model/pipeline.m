@@ -282,8 +282,8 @@ begin
   request := slot[4];
   keeps_place := request.replay & REPLAY_KEEPS_PLACE = 1;
 
-  -- same page or pending fill: join the wait queue
-  if !request.replay & (PageWaiting(request.page, false) | fill = FillBusy) then
+  -- same page: join the wait queue
+  if !request.replay & PageWaiting(request.page, false) then
     PushWait(request.page, request.operation);
     return;
   endif;
