@@ -747,6 +747,90 @@ module zpe_tb;
   end
 
   // TESTS
+  // WINDOWS WITH BOTH CHANNELS BUSY
+  longint window_cycle;
+  longint window_busy;
+
+  function automatic void open_window();
+    window_cycle = control.clk_cycle;
+    window_busy = control.busy_cycles;
+    control.idle_cycles_seen.delete();
+  endfunction
+
+  // Both channels offer a request on every edge of the window, so every
+  // cycle must take one.
+  function automatic void close_window(string where);
+    longint length;
+    longint empty;
+    length = control.clk_cycle - window_cycle;
+    empty = length - (control.busy_cycles - window_busy);
+    $display("%s: %0d cycles, %0d requests, %0d cycles with none accepted", where, length,
+             control.busy_cycles - window_busy, empty);
+    foreach (control.idle_cycles_seen[i]) $display("%s: no request accepted on cycle %0d", where, control.idle_cycles_seen[i]);
+    if (empty != 0) model.fail($sformatf("%s: %0d of %0d cycles with no request accepted", where, empty, length));
+  endfunction
+
+  // Block 5 of SHARED_REGION shares its leaf set with block 5 of
+  // ALONE_REGION and takes way 1. A commit there buffers a row of way 1 in
+  // the middle of streams and reads of blocks 0 and 1 of ALONE_REGION, each
+  // alone in its set. Their lookups read the way 1 macro as well, as the
+  // victim beside the hit.
+  localparam int ALONE_REGION = 16'h0072;
+  localparam int SHARED_REGION = 16'h0082;
+
+  task automatic phase_shared_set_row();
+    logic [24:0] pages[$];
+    bit zero[$];
+    logic [127:0] patterns[$];
+    logic [24:0] warm_pages[$];
+    logic [24:0] shared_page;
+    logic [24:0] resume_page;
+    longint first_count;
+
+    // installs: block 5 in both regions, then warm pages in blocks 0 and 1
+    for (int step = 0; step < 3; step++) begin
+      pages.delete();
+      zero.delete();
+      patterns.delete();
+      case (step)
+        0: pages.push_back(page_at(ALONE_REGION, 160));
+        1: pages.push_back(page_at(SHARED_REGION, 160));
+        default: for (int i = 0; i < 8; i++) pages.push_back(page_at(ALONE_REGION, 32 * (i % 2) + i / 2));
+      endcase
+      foreach (pages[i]) begin
+        zero.push_back(i % 2 == 0);
+        patterns.push_back(random_pattern());
+        reserved_pages.push_back(pages[i]);
+      end
+      commit_pages(pages, zero, patterns);
+    end
+    warm_pages = pages;
+    shared_page = page_at(SHARED_REGION, 161);
+
+    // the shared page is the stream opened after 300 writes
+    next_fresh_page = page_at(ALONE_REGION, 0);
+    streams.delete();
+    open_streams(8);
+    for (int i = 0; i < 2000; i++) begin
+      if (i == 300) begin
+        resume_page = next_fresh_page;
+        next_fresh_page = shared_page;
+      end
+      push_stream_write();
+      if (next_fresh_page == shared_page + 25'd1) next_fresh_page = resume_page;
+      push_read(address_at(warm_pages[$urandom_range(warm_pages.size() - 1)], $urandom_range(63)));
+    end
+    first_count = control.accepted_requests;
+    while (control.accepted_requests < first_count + 256) @(posedge clk);
+    open_window();
+    cycles(3000);
+    if (control.read_queue.size() == 0 || control.write_queue.size() == 0) model.fail("shared set row: out of requests inside the window");
+    if (!model.page_elided(shared_page)) model.fail("shared set row: the shared page did not commit inside the window");
+    close_window("shared set row");
+    abandon_streams();
+    wait_quiet("shared set row");
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     logic [24:0] pages[$];
@@ -806,6 +890,8 @@ module zpe_tb;
 
     wait_quiet("workload");
     check_counters("workload");
+    phase_shared_set_row();
+    check_counters("workload phases");
   endtask
 
   // IDLE
@@ -1300,6 +1386,42 @@ module zpe_tb;
     end
   endtask
 
+  // Eight blocks of leaf set 3B take every way, each with a zero page at
+  // index 3. The last line of a page in one of them commits and writes its
+  // row, and on the next cycle a write or MemInv of index 3 in a region with
+  // no summary bit reaches R. It reads no tags, so its way is the victim,
+  // which in some rounds is the way of the row just written. The rounds step
+  // the delay and the block, so every victim comes up.
+  task automatic phase_victim_behind_commit();
+    logic [24:0] pages[$];
+    bit zero[$];
+    logic [127:0] patterns[$];
+    logic [24:0] page;
+    logic [30:0] other;
+    for (int k = 0; k < 8; k++) begin
+      pages.push_back({12'h600 + 12'(k), 8'h3B, 5'd3});
+      zero.push_back(1);
+      patterns.push_back('0);
+    end
+    commit_pages(pages, zero, patterns);
+    $display("victim behind a commit: 128 rounds from cycle %0d", control.clk_cycle);
+    for (int round = 0; round < 128; round++) begin
+      page = {12'h600 + 12'(round % 8), 8'h3B, 5'(8 + round / 8)};
+      other = address_at({12'h610 + 12'(round / 64), 8'h3B, 5'd3}, $urandom_range(63));
+      for (int line = 0; line < 63; line++) push_write(address_at(page, line), '0);
+      wait_quiet("victim behind a commit, 63 lines");
+      cycles((round / 8) % 8);
+      push_write(address_at(page, 63), '0);
+      if (round < 64) begin
+        push_write(other, random_line());
+      end else begin
+        do @(negedge clk); while (!(m2s_rwd_valid && m2s_rwd_ready && m2s_rwd_address == address_at(page, 63)));
+        push_invalidate(other);
+      end
+      wait_quiet("victim behind a commit");
+    end
+  endtask
+
   task automatic phase_leaf_sets();
     prepare_fill_regions();
     phase_leaf_set_commits();
@@ -1324,7 +1446,79 @@ module zpe_tb;
     phase_region_clear(14);
     phase_region_clear(16'hC3A1);
     phase_leaf_sets();
+    phase_victim_behind_commit();
     check_counters("ordinary");
+  endtask
+
+  // ELIDED READS BESIDE A FILL
+  // Reads of one page are timed from their handshake to the first edge that
+  // shows their tag on S2M DRS, as elided_read_cycles is.
+  bit watch_on = 0;
+  logic [24:0] watch_page;
+  longint watch_cycle = 0;
+  longint watch_accept[bit [15:0]];
+  int watch_worst = -1;
+  int watch_count = 0;
+
+  always @(posedge clk) begin
+    watch_cycle++;
+    if (s2m_drs_valid && watch_accept.exists(s2m_drs_tag)) begin
+      int latency;
+      latency = int'(watch_cycle - watch_accept[s2m_drs_tag] - 1);
+      if (latency > watch_worst) watch_worst = latency;
+      watch_count++;
+      watch_accept.delete(s2m_drs_tag);
+    end
+    if (watch_on && m2s_req_valid && m2s_req_ready && m2s_req_address[30:6] == watch_page) begin
+      watch_accept[m2s_req_tag] = watch_cycle;
+    end
+  end
+
+  // Page X of NEAR_REGION is elided and its block resident. FAR_REGION has
+  // its summary bit from a commit elsewhere, so a read of its block in X's
+  // leaf set misses and waits for a slow fill. Reads of X from the sixth
+  // cycle after it hit and must not wait for that fill.
+  localparam int NEAR_REGION = 16'h0A31;
+  localparam int FAR_REGION = 16'h0B31;
+
+  task automatic phase_hits_beside_fill();
+    logic [24:0] near_page;
+    logic [24:0] far_page;
+    longint target;
+    int latency_min;
+    int latency_max;
+    latency_min = control.dram_latency_min;
+    latency_max = control.dram_latency_max;
+    push_page(page_at(FAR_REGION, 480), 1, '0);
+    wait_quiet("hits beside a fill, summary");
+    for (int round = 0; round < 3; round++) begin
+      near_page = page_at(NEAR_REGION, 32 * (3 + round) + 7);
+      far_page = page_at(FAR_REGION, 32 * (3 + round) + 9);
+      push_page(near_page, 1, '0);
+      wait_quiet("hits beside a fill, commit");
+
+      control.dram_latency_min = 100 + 100 * round;
+      control.dram_latency_max = 100 + 100 * round;
+      watch_page = near_page;
+      watch_worst = -1;
+      watch_count = 0;
+      watch_on = 1;
+      target = control.accepted_reads + 1;
+      push_read(address_at(far_page, $urandom_range(63)));
+      while (control.accepted_reads < target) @(posedge clk);
+      cycles(5);
+      for (int i = 0; i < 20; i++) push_read(address_at(near_page, $urandom_range(63)));
+      wait_quiet("hits beside a fill");
+      watch_on = 0;
+      $display("hits beside a fill, round %0d: %0d reads, worst %0d cycles with a fill of %0d cycles",
+               round, watch_count, watch_worst, control.dram_latency_min);
+      if (watch_count != 20 || watch_worst > ELIDED_READ_LIMIT) begin
+        model.fail($sformatf("hits beside a fill: worst of %0d elided reads took %0d cycles, limit %0d", watch_count, watch_worst,
+                             ELIDED_READ_LIMIT));
+      end
+    end
+    control.dram_latency_min = latency_min;
+    control.dram_latency_max = latency_max;
   endtask
 
   // ELIDED READ LATENCY UNDER LOAD
@@ -1355,6 +1549,8 @@ module zpe_tb;
     end
     wait_quiet("latency");
     check_counters("latency");
+    phase_hits_beside_fill();
+    check_counters("hits beside a fill");
   endtask
 
   // PAGE ALLOCATOR
