@@ -41,8 +41,15 @@ module zpe_host_driver (
     return $urandom_range(99) < percent;
   endfunction
 
+  function automatic bit apart(logic [30:0] first, logic [30:0] second);
+    if (control.read_beside_write) return first != second;
+    return first[30:6] != second[30:6];
+  endfunction
+
   // Requests to one page are never offered on both channels at once, so their
-  // order is always the order of their handshakes.
+  // order is always the order of their handshakes. With read_beside_write set
+  // only requests to one line are kept apart, and the stimulus must read only
+  // lines whose data is the same on either side of a write taken on one edge.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m2s_req_valid <= 0;
@@ -54,26 +61,26 @@ module zpe_host_driver (
       bit req_busy;
       bit rwd_busy;
       host_request request;
-      logic [24:0] req_page;
-      logic [24:0] rwd_page;
+      logic [30:0] req_line;
+      logic [30:0] rwd_line;
 
       req_busy = m2s_req_valid && !m2s_req_ready;
       rwd_busy = m2s_rwd_valid && !m2s_rwd_ready;
-      req_page = m2s_req_address[30:6];
-      rwd_page = m2s_rwd_address[30:6];
+      req_line = m2s_req_address;
+      rwd_line = m2s_rwd_address;
 
       // READ CHANNEL
       if (!req_busy) begin
         m2s_req_valid <= 0;
         if (control.read_queue.size() != 0 && !chance(control.request_gap_percent)
-            && !(rwd_busy && rwd_page == control.read_queue[0].address[30:6])) begin
+            && !(rwd_busy && !apart(rwd_line, control.read_queue[0].address))) begin
           request = control.read_queue.pop_front();
           m2s_req_valid <= 1;
           m2s_req_opcode <= request.opcode;
           m2s_req_address <= request.address;
           m2s_req_tag <= control.take_tag();
           req_busy = 1;
-          req_page = request.address[30:6];
+          req_line = request.address;
         end
       end
 
@@ -81,7 +88,7 @@ module zpe_host_driver (
       if (!rwd_busy) begin
         m2s_rwd_valid <= 0;
         if (control.write_queue.size() != 0 && !chance(control.request_gap_percent)
-            && !(req_busy && req_page == control.write_queue[0].address[30:6])) begin
+            && !(req_busy && !apart(req_line, control.write_queue[0].address))) begin
           request = control.write_queue.pop_front();
           m2s_rwd_valid <= 1;
           m2s_rwd_opcode <= request.opcode;

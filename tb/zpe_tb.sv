@@ -831,6 +831,110 @@ module zpe_tb;
     wait_quiet("shared set row");
   endtask
 
+  // Block 6 of BESIDE_REGION is the only block in its leaf set. Its pages are
+  // written one after another, and each page is read from the fourth-last of
+  // its lines on, beside the writes that complete it. A read taken on the
+  // edge after the completing write is one stage behind it.
+  localparam int BESIDE_REGION = 16'h00A4;
+  localparam int BESIDE_FIRST = 192;
+  localparam int BESIDE_READ_FROM = 60;
+  localparam int BESIDE_SAFE_LINES = 52;
+
+  bit completing_lines[bit [30:0]];
+  logic [24:0] completed_page = '0;
+  longint beside_edge = 0;
+  longint completed_edge = -2;
+  longint reads_behind_commit = 0;
+
+  always @(posedge clk) begin
+    beside_edge++;
+    if (m2s_req_valid && m2s_req_ready && m2s_req_opcode != OPCODE_MEM_INV
+        && m2s_req_address[30:6] == completed_page && beside_edge == completed_edge + 1) begin
+      reads_behind_commit++;
+    end
+    if (m2s_rwd_valid && m2s_rwd_ready && completing_lines.exists(m2s_rwd_address)) begin
+      completed_page = m2s_rwd_address[30:6];
+      completed_edge = beside_edge;
+    end
+  end
+
+  // A page is read only at the first BESIDE_SAFE_LINES lines in its write
+  // order, at least eight writes ahead of the read. Each read then has the
+  // same data on either side of the commit, also when the two are taken on
+  // one edge.
+  task automatic phase_read_beside_commit();
+    logic [24:0] pages[$];
+    bit zero[$];
+    logic [127:0] patterns[$];
+    logic [24:0] elided[$];
+    logic [24:0] last_page;
+    int last_lines[$];
+    int lines[$];
+    longint first_count;
+    longint first_behind;
+
+    // install: two pages of the block
+    for (int i = 0; i < 2; i++) begin
+      pages.push_back(page_at(BESIDE_REGION, BESIDE_FIRST + i));
+      zero.push_back(i == 0);
+      patterns.push_back(random_pattern());
+    end
+    commit_pages(pages, zero, patterns);
+    elided.push_back(pages[0]);
+    last_page = pages[1];
+    for (int line = 0; line < BESIDE_SAFE_LINES; line++) last_lines.push_back(line);
+
+    // one page at a time, a read beside every write
+    control.read_beside_write = 1;
+    for (int offset = 2; offset < 32; offset++) begin
+      logic [24:0] page;
+      bit page_zero;
+      logic [127:0] pattern;
+      int stride;
+      int start;
+      page = page_at(BESIDE_REGION, BESIDE_FIRST + offset);
+      page_zero = $urandom_range(1);
+      pattern = random_pattern();
+      stride = 2 * $urandom_range(31) + 1;
+      start = $urandom_range(63);
+      lines.delete();
+      for (int i = 0; i < 64; i++) begin
+        lines.push_back((start + i * stride) % 64);
+        push_write(address_at(page, lines[i]), page_zero ? '0 : {4{pattern}});
+        if (i == 63) completing_lines[address_at(page, lines[i])] = 1;
+        if (i == BESIDE_READ_FROM) begin
+          elided.push_back(last_page);
+          last_page = page;
+          last_lines = lines[0:BESIDE_SAFE_LINES - 1];
+        end
+        if (i >= BESIDE_READ_FROM || $urandom_range(1) == 0) push_read(address_at(last_page, last_lines[$urandom_range(BESIDE_SAFE_LINES - 1)]));
+        else push_read(address_at(elided[$urandom_range(elided.size() - 1)], $urandom_range(63)));
+
+        // The block takes two requests from one channel and then two from
+        // the other. A line written twice in half the pages moves the
+        // completing write between the first and second place of its pair.
+        if (i == 62 && $urandom_range(1) == 0) begin
+          push_write(address_at(page, lines[BESIDE_SAFE_LINES]), page_zero ? '0 : {4{pattern}});
+          push_read(address_at(last_page, last_lines[$urandom_range(BESIDE_SAFE_LINES - 1)]));
+        end
+      end
+    end
+
+    // steady window, after 256 requests
+    first_count = control.accepted_requests;
+    while (control.accepted_requests < first_count + 256) @(posedge clk);
+    first_behind = reads_behind_commit;
+    open_window();
+    cycles(3000);
+    if (control.read_queue.size() == 0 || control.write_queue.size() == 0) model.fail("read beside commit: out of requests inside the window");
+    $display("read beside commit: %0d reads taken on the edge after the completing write of their page",
+             reads_behind_commit - first_behind);
+    if (reads_behind_commit == first_behind) model.fail("read beside commit: no read one edge behind its commit");
+    close_window("read beside commit");
+    wait_quiet("read beside commit");
+    control.read_beside_write = 0;
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     logic [24:0] pages[$];
@@ -891,6 +995,7 @@ module zpe_tb;
     wait_quiet("workload");
     check_counters("workload");
     phase_shared_set_row();
+    phase_read_beside_commit();
     check_counters("workload phases");
   endtask
 

@@ -18,6 +18,7 @@ package zpe_tb_pkg;
     int ndr_ready_percent = 100;
     bit drs_hold_low = 0;
     bit ndr_hold_low = 0;
+    bit read_beside_write = 0;  // keep apart only requests to one line
     logic [15:0] next_tag = '0;
     longint accepted_requests = 0;
     longint accepted_writes = 0;
