@@ -406,9 +406,11 @@ module zpe_pipeline
   assign t_track_current = patch_match(t_track, ev, t_near.page);
 
   // On a miss the victim's row is read, since an install at R writes it back. An invalid
-  // victim has no row to write back, and its macro is not read.
+  // victim has no row to write back, and its macro is not read. A way that the compare hits
+  // is read even when the event's install has just taken it, since its enable comes from the
+  // compare, so the lookup and the enables below agree.
   assign row_lookup = t_valid && (t_request.kind != KIND_INVALIDATE) &&
-                      ((|t_current.hits) || (t_current.tags_read && !invalid_found));
+                      ((|t_current.hits) || (|t_hits) || (t_current.tags_read && !invalid_found));
 
   // The leaf data macros are enabled from the compare results directly, without the encoded
   // way. A valid victim's way is read beside a hit, so that no hit-or-miss decision stands
@@ -513,6 +515,21 @@ module zpe_pipeline
 
   assign pattern_lookup = d_valid && (d_request.kind != KIND_INVALIDATE) &&
                           (|d_hits_now) && d_summary_now && d_state_pattern;
+
+  // Whether the page's block hit as D saw it, where the pattern table is read. A hit that an
+  // install creates later has no pattern read behind it, so its request waits behind the fill
+  // like a request that missed (r_miss).
+  logic p_hit_seen;
+  logic r_hit_seen;
+
+  always_ff @(posedge clk) begin
+    if (d_valid) begin
+      p_hit_seen <= |d_hits_now;
+    end
+    if (p_valid) begin
+      r_hit_seen <= p_hit_seen;
+    end
+  end
 
   zpe_leaf_cache u_leaf (
     .clk              (clk),
@@ -708,7 +725,7 @@ module zpe_pipeline
   end
 
   assign r_track_current = patch_match(r_track, ev, r_near.page);
-  assign r_miss = r_summary && !r_hit && (r_request.kind != KIND_INVALIDATE);
+  assign r_miss = r_summary && !(r_hit && r_hit_seen) && (r_request.kind != KIND_INVALIDATE);
 
   // The mask is completed from what the request saw on the way into R. A line the event
   // adds can only close a single remaining gap, so the 64-bit reduction stays off R.
@@ -904,7 +921,8 @@ module zpe_pipeline
   // A read that finds its page elided on the way into R is expected to be answered at R
   // from the state bits and pattern it carries. The guess takes the summary bit, hit and
   // state formed with the decision of that edge, since a commit of the read's own page can
-  // be decided as the read enters R. The response output takes the state and pattern from
+  // be decided as the read enters R, and a hit that D did not see, which waits behind its
+  // fill. The response output takes the state and pattern from
   // copies loaded for reads only, which keep its 512 loads off r_view and the decision. A
   // pattern written by that commit reaches R in the event register.
   always_ff @(posedge clk) begin
@@ -912,7 +930,7 @@ module zpe_pipeline
       r_expected <= 1'b0;
     end else begin
       r_expected <= p_valid && (p_request.kind == KIND_READ) && p_summary_next && p_hit_next &&
-                    (p_state_next != STATE_BACKED);
+                    p_hit_seen && (p_state_next != STATE_BACKED);
     end
   end
 

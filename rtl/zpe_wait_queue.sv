@@ -19,7 +19,7 @@ module zpe_wait_queue
   input  logic [24:0]            p_page,
   input  logic                   r_same_page,
   input  logic                   r_same_set,
-  input  logic                   r_miss,                // leaf miss of the request at R
+  input  logic                   r_miss,                // request at R missed, or hit only after D
   input  logic                   r_head_replay,
   output logic                   r_join,
 
@@ -59,8 +59,9 @@ module zpe_wait_queue
 
   // MATCH
   // A later request joins behind an entry for its page, or behind a fill of its leaf set if
-  // it misses the leaf cache too. One that hits, and a MemInv, which reads no leaf, are
-  // decided at once, so that an elided read keeps its latency.
+  // it misses the leaf cache too, or hits only through an install made after its D stage.
+  // One that hit at D and still hits, and a MemInv, which reads no leaf, are decided at
+  // once, so that an elided read keeps its latency.
   // Pages are compared a cycle early, at P. An entry pushed on the last edge was the request
   // at R then, so the pipeline's own compare with it is used instead.
   logic [WAIT_DEPTH-1:0] page_near;
