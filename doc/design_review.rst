@@ -150,8 +150,9 @@ Findings
      - high
      - A request waits at most one cycle between its handshake and S.
        Requests that wait for a fill, a materialization or a credit leave the
-       pipeline for the wait queue, and only later requests to the same page,
-       or misses in the same leaf set, queue behind them.
+       pipeline for the wait queue. Later requests queue behind them only for
+       the same page, or behind a fill when they miss in its leaf set or hit
+       only through an install made after their D stage.
      - latency (elided reads with busy channels, DRAM reads and
        materializations), workload. Goal bench_max_elided_read_cycles at most
        7 over all runs.

@@ -115,14 +115,30 @@ Read path
 
 Each request reads the summary macro. If the region's bit is clear, the page is
 backed and no other macro is read. The leaf tags are read when the bit is set,
-and also for a write to a tracked page, which may commit. The leaf-data macros
-are enabled from the tag compare, before hit or miss is decided. When all eight
-ways are valid, the hit way is read together with the victim chosen by the
-counter, so that an install on a miss can write back the victim. When the set
-has an invalid way, the victim is that way and has no row to write back, so a
-hit reads only its own way and a miss reads no leaf-data macro. A pattern page
-also reads the pattern table. At R the request is decided: synthesize a
-response, send to DRAM, commit, materialize, or wait for a fill.
+and also for a write to a tracked page, which may commit. MemInv reads no leaf
+tag or leaf row.
+
+The leaf-data macros are enabled straight from the tag compare, before hit or
+miss is decided. The ways read are:
+
+* every way that the compare hits,
+* the victim's way, chosen by the counter, when the set has no invalid way,
+  because an install on a miss writes that row back,
+* only the event's install way instead, when the event register installs the
+  request's block in that set on that edge.
+
+In a set with an invalid way the victim is that way, which has no row to write
+back, so a hit reads only its own way and a miss reads no leaf-data macro. The
+leaf cache's row lookup (row_lookup), which marks the row as read and loads the
+cache's read registers, is set exactly when some leaf-data macro is enabled.
+That includes a compare hit on a way that the event's install has just taken
+for another block. That macro is enabled from the compare, although the request
+no longer hits there.
+
+A pattern page also reads the pattern table. Its lookup is made while the
+request is in D, and only when the page's block hits there. At R the request is
+decided: synthesize a response, send to DRAM, commit, materialize, or wait for
+a fill.
 
 Metadata writes go through update buffers. The leaf rows, leaf tag rows and
 pattern-table ways are buffered as whole rows. A lookup whose row is buffered
@@ -282,11 +298,27 @@ Wait queue
 
 A request that cannot complete at R (leaf miss, materialization, missing
 credit) leaves the pipeline for the wait queue, 8 whole requests in order. A
-later request joins behind it when an entry holds its page, or when it misses
-the leaf cache and an entry waiting for a fill has its leaf set. A request that
-hits, or whose region bit is clear, does not wait for the fill of another
-block of its set, so an elided read that hits keeps its latency. MemInv joins
-behind an entry for its page as well, so NDRs for a line keep request order.
+later request joins behind an entry for its page. It also joins behind an
+entry that waits for a fill of its leaf set in two cases:
+
+* it misses the leaf cache at R,
+* its block hits at R only through an install made after its D stage.
+
+Because the pattern-table lookup in D is made only for a hit (Read path), a
+request of the second kind has no pattern behind its hit. It waits behind the
+fill entry, which stays in the queue until its own replay, and is decided at
+its own replay with its page's pattern read again. A request whose block hit at
+D and still hits at R is decided at once, as is one whose region bit is clear,
+so an elided read of a resident block stays within 7 cycles while a fill of
+another block of its set is outstanding. MemInv reads no leaf and joins only
+behind an entry for its page, so NDRs for a line keep request order. The
+registered guess that a read will be answered at R (r_expected) takes the same
+hit-at-D term.
+
+An install by the first commit in a region is not a fill. A read that hits
+only through such an install finds no fill entry and is decided at once. This
+is safe because the committed page is the only elided page of the new row,
+and its pattern reaches R in the event register.
 
 Only the head replays. Its fill or materialization starts from the decision at
 R, either when it enters an empty queue or when it reaches the head. A replay
@@ -844,7 +876,8 @@ Areas are from the SIZE lines of the kit's LEF views.
      - fakeram_256x64
      - 8
      - One way each, 32 pages of 2 bits per row
-     - Hit way, and the victim way when all eight ways are valid
+     - Hit ways, and the victim way when all eight ways are valid, or the
+       event's install way alone (Read path)
      - 8 x 702.2
    * - Pattern tags
      - fakeram7_256x32
@@ -1576,8 +1609,8 @@ error found".
      - Stages S to R cycle by cycle, two pages in two blocks of one leaf set
        (2 ways) and one pattern set (2 ways), wait queue of 2, DRS and NDR
        places 2 each
-     - 162,192
-     - 21 to 29 s
+     - 159,306
+     - 31 to 42 s
      - No error
 
 page_state checks ownership (no command to a page without backing, no double
@@ -1626,7 +1659,7 @@ the ten variants fails:
      - A leaf tag row needed at R was not read
    * - pipeline
      - Response places reserved for waiting requests
-     - A request waits at R for an NDR place
+     - A request waits at R for a DRS or NDR place
    * - pipeline
      - A replaying entry keeps its place until R
      - Same-page requests decided out of order
@@ -1720,8 +1753,12 @@ The models leave out:
   and was cut down.
 * pipeline: the summary macro, DRAM reads, the tracker, the free queue and
   materializer, leaf eviction and write-back, pattern data rows, update-buffer
-  depth (one place per row, so the 16-cycle rule is not checked), and more
-  than two requests in the wait queue.
+  depth (one place per row, so the 16-cycle rule is not checked), more than
+  two requests in the wait queue, and more than one page per leaf block. A
+  fill in the model makes only its own page hit, and every request to that
+  page already joins behind the fill's entry. The join of a request that hits
+  only through an install made after its D stage is therefore in the model
+  but never decides a case.
 * Both: the DRAM read skid, the DRS starvation rule and the elided-read
   latency, which are left to the testbench. Neither model shows that a head
   cannot miss again and again while later fills keep taking its way.

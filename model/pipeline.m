@@ -33,6 +33,7 @@ type
     tags: array [Way] of Page;            -- leaf tag row, read at T
     hit: Way;                             -- hit way, found at D
     data: PageState;                      -- leaf data row of the hit way, read at D
+    hit_seen: boolean;                    -- hit found by the compare at D
     pattern_read: boolean;
     pattern_tags: array [Way] of Page;    -- pattern tag rows, read at P
     pattern_valid: array [Way] of boolean;
@@ -41,6 +42,7 @@ type
   WaitEntry: record
     page: Page;
     operation: Operation;
+    fill: boolean;                        -- waits for a fill of its leaf set
   end;
 
 var
@@ -192,10 +194,13 @@ begin
         endif;
       endif;
     endfor;
+    slot[2].hit_seen := found;
   endif;
 
   -- P: pattern table
-  if slot[3].valid then
+  -- Pattern rows are read only for a request whose block hit at D, as in the RTL. A hit
+  -- that a fill forwards later brings no pattern row, so that request waits behind the fill.
+  if slot[3].valid & slot[3].hit_seen then
     slot[3].pattern_read := true;
     for w: Way do
       slot[3].pattern_valid[w] := pattern_valid[w];
@@ -210,11 +215,12 @@ end;
 
 -- QUEUES
 
-procedure PushWait(page: Page; operation: Operation);
+procedure PushWait(page: Page; operation: Operation; fill: boolean);
 begin
   assert wait_count < WAIT_QUEUE_DEPTH "wait queue overflow";
   wait_queue[wait_count].page := page;
   wait_queue[wait_count].operation := operation;
+  wait_queue[wait_count].fill := fill;
   wait_count := wait_count + 1;
 end;
 
@@ -228,6 +234,7 @@ begin
   endfor;
   wait_queue[0].page := page;
   wait_queue[0].operation := operation;
+  wait_queue[0].fill := true;
   wait_count := wait_count + 1;
 end;
 
@@ -247,6 +254,30 @@ begin
   for i := 0 to WAIT_QUEUE_DEPTH - 1 do
     if i < wait_count & !(skip_head & i = 0) then
       if wait_queue[i].page = page then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function FillWaiting(): boolean;
+begin
+  for i := 0 to WAIT_QUEUE_DEPTH - 1 do
+    if i < wait_count then
+      if wait_queue[i].fill then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function Resident(page: Page): boolean;
+begin
+  for w: Way do
+    if leaf_valid[w] then
+      if leaf_tag[w] = page then
         return true;
       endif;
     endif;
@@ -282,9 +313,11 @@ begin
   request := slot[4];
   keeps_place := request.replay & REPLAY_KEEPS_PLACE = 1;
 
-  -- same page: join the wait queue
-  if !request.replay & PageWaiting(request.page, false) then
-    PushWait(request.page, request.operation);
+  -- same page, or a hit made by a fill after D: join the wait queue
+  if !request.replay &
+     (PageWaiting(request.page, false) |
+      (!request.hit_seen & Resident(request.page) & FillWaiting())) then
+    PushWait(request.page, request.operation, false);
     return;
   endif;
 
@@ -312,12 +345,13 @@ begin
       fill_page := request.page;
     endif;
     if keeps_place then
+      wait_queue[0].fill := true;
       replay := ReplayNone;
     elsif request.replay then
       PushWaitFront(request.page, request.operation);
       replay := ReplayNone;
     else
-      PushWait(request.page, request.operation);
+      PushWait(request.page, request.operation, true);
     endif;
     return;
   endif;
@@ -565,6 +599,7 @@ ruleset host_valid: boolean; page: Page; operation: Operation;
       entering.page := wait_queue[0].page;
       entering.operation := wait_queue[0].operation;
       entering.tags_read := false;
+      entering.hit_seen := false;
       entering.pattern_read := false;
       replay := ReplayInFlight;
       if REPLAY_KEEPS_PLACE = 0 then
@@ -576,6 +611,7 @@ ruleset host_valid: boolean; page: Page; operation: Operation;
       entering.page := page;
       entering.operation := operation;
       entering.tags_read := false;
+      entering.hit_seen := false;
       entering.pattern_read := false;
       owed := owed + 1;
     elsif replay = ReplayNone & wait_count > 0 & fill = FillIdle then
