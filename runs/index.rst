@@ -651,6 +651,50 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - not reported
      - not measured
      - r44_pass_f_route_and_signoff.rst
+   * - pass G, synthesis to placement
+     - f86f306 (built at 2aa99c3), flow of 667412a
+     - detailed placement
+     - -52.23
+     - -3.88
+     - not run
+     - not routed
+     - not run
+     - 36,165 (53%); 100,801 logic cells after synthesis (17,874 um2)
+     - 2,292,892 kB (GNU time, placement)
+     - r45_design_repairs_and_pass_g.rst
+   * - pass G, tree
+     - as above
+     - tree
+     - -161.31
+     - -113.77
+     - -40.65 (6,541 hold buffers)
+     - not routed
+     - not run
+     - not reported
+     - 3,405,680 kB (GNU time)
+     - r45_design_repairs_and_pass_g.rst
+   * - pass G, global route without repair
+     - as above (GRT_REPAIR=0)
+     - global route
+     - -126.91
+     - -72.68
+     - -52.85
+     - 0 (14 extra iterations)
+     - not run
+     - not reported
+     - 5,678,692 kB (GNU time)
+     - r45_design_repairs_and_pass_g.rst
+   * - pass G, detailed route and final without repair
+     - as above, ``make fix final FIX_REPAIR=0``
+     - final; sign-off in parts, project checks
+     - -158.5 at sign-off (TT passes), output -25.3
+     - -147.6
+     - -30.7 at sign-off (FF, func and shift, 37 endpoints)
+     - none
+     - 0 router violations after 4 steps (74 min); sign-off drc and lvs pass
+     - 39,115 (design area, 58%)
+     - 22,977,972 kB (GNU time, route, 21.9 GiB), no swap
+     - r45_design_repairs_and_pass_g.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst,
 the early IR look on the frozen placement in r16_early_ir_look.rst, and the
@@ -673,4 +717,5 @@ r42_route_tail_port_skew_eco_leaves.rst; the third repair at sign-off, the tree'
 port-register move, pass F's global route and the ECO's clock pins in
 r43_third_repair_signoff_tree_ports_eco_clock_pins.rst; pass F's detailed
 route, its last repair that did not route, its final database at sign-off
-and the ECO's clock trees in r44_pass_f_route_and_signoff.rst.
+and the ECO's clock trees in r44_pass_f_route_and_signoff.rst; the design
+repairs, their bench checks and pass G in r45_design_repairs_and_pass_g.rst.
