@@ -1,6 +1,6 @@
 diff -ru a/tb/zpe_tb.sv b/tb/zpe_tb.sv
---- a/tb/zpe_tb.sv	2026-12-29 15:37:04.556644684 +0000
-+++ b/tb/zpe_tb.sv	2026-12-29 15:37:04.929249292 +0000
+--- a/tb/zpe_tb.sv	2026-12-29 20:56:59.942360370 +0000
++++ b/tb/zpe_tb.sv	2026-12-29 20:56:59.948722793 +0000
 @@ -1233,6 +1233,202 @@
      end
    endtask
@@ -204,15 +204,15 @@ diff -ru a/tb/zpe_tb.sv b/tb/zpe_tb.sv
    // Leaf lines hold stale states until their region is cleared, so every fill
    // in a region must follow its two clears on dram_req.
    task automatic phase_region_clear(int region);
-@@ -1552,6 +1748,7 @@
-     phase_region_clear(16'hC3A1);
+@@ -1627,6 +1823,7 @@
      phase_leaf_sets();
      phase_victim_behind_commit();
+     phase_installs_beside_reads();
 +    phase_pattern_writes();
      check_counters("ordinary");
    endtask
  
-@@ -2095,10 +2292,12 @@
+@@ -2309,10 +2506,12 @@
      check_counters("during core reset");
      rst_n = 1;
      push_read(address_at(pages[0], 5));
@@ -225,7 +225,7 @@ diff -ru a/tb/zpe_tb.sv b/tb/zpe_tb.sv
      foreach (pages[i]) read_page_lines(pages[i], 3);
      push_write(address_at(pages[2], 9), random_line());
      push_read(address_at(pages[2], 9));
-@@ -2204,13 +2403,18 @@
+@@ -2418,13 +2617,18 @@
    // CONFIGURATION AND LEAF BASE
    int next_region = 16'h0100;
  
@@ -248,7 +248,7 @@ diff -ru a/tb/zpe_tb.sv b/tb/zpe_tb.sv
    endtask
  
    task automatic test_config();
-@@ -2240,6 +2444,8 @@
+@@ -2454,6 +2658,8 @@
  
      // hresetn alone keeps the latched base, and the first access after it answers
      pulse_reset(0, 1, reset_min_ns);

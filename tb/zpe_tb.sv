@@ -1527,6 +1527,80 @@ module zpe_tb;
     end
   endtask
 
+  // Two pages X1 and X2 of leaf set PAIR_SET + d, each in a region with no
+  // summary bit, so each commit is its region's first and installs its block
+  // in a set with free ways. 63 lines of X1 are written as zeros and 63 of
+  // X2 with one pattern, then the 64th lines of X1 and X2 are taken on
+  // consecutive edges, and reads of backed pages of X1's block are taken one
+  // per cycle from d cycles after the second, d = 0 to 5. Some read is then
+  // between its tag read and its leaf-row read while an install is decided.
+  // The design's no_stray_read assertion checks the leaf-data reads there.
+  // The backed pages are read from DRAM, so their latency is not measured:
+  // the install of X2 takes the way that X1's install took on the edge
+  // before, and writes X1's block back, so a read of X1 right after waits
+  // for a fill that the model does not foresee. X1 and X2 are read once the
+  // reads of the block have settled.
+  localparam logic [7:0] PAIR_SET = 8'hC8;
+  localparam logic [11:0] PAIR_TAG = 12'hE10;
+  localparam int PAIR_READS = 4;
+
+  longint pair_cycle = 0;
+  longint pair_write_edge = -1;
+  longint pair_read_edge = -1;
+  logic [30:0] pair_write_line = '0;
+  logic [24:0] pair_read_block_page = '0;
+
+  always @(posedge clk) begin
+    pair_cycle++;
+    if (m2s_rwd_valid && m2s_rwd_ready && m2s_rwd_address == pair_write_line) pair_write_edge = pair_cycle;
+    if (m2s_req_valid && m2s_req_ready && m2s_req_address[30:11] == pair_read_block_page[24:5] && pair_read_edge < 0) begin
+      pair_read_edge = pair_cycle;
+    end
+  end
+
+  task automatic phase_installs_beside_reads();
+    for (int d = 0; d < 6; d++) begin
+      logic [24:0] first;
+      logic [24:0] second;
+      logic [127:0] pattern;
+      int first_last;
+      int second_last;
+      first = {PAIR_TAG + 12'(2 * d), PAIR_SET + 8'(d), 5'd3};
+      second = {PAIR_TAG + 12'(2 * d + 1), PAIR_SET + 8'(d), 5'd9 + 5'(d)};
+      pattern = random_pattern();
+      first_last = $urandom_range(63);
+      second_last = $urandom_range(63);
+      for (int line = 0; line < 64; line++) begin
+        wait_queue_room(8);
+        if (line != first_last) push_write(address_at(first, line), '0);
+        if (line != second_last) push_write(address_at(second, line), {4{pattern}});
+      end
+      wait_quiet("installs beside reads, 63 lines");
+
+      // Pushed before edge E, the writes are taken on E + 1 and E + 2, and
+      // reads pushed before edge E + 1 + d from E + 2 + d on.
+      pair_write_line = address_at(second, second_last);
+      pair_read_block_page = first;
+      pair_write_edge = -1;
+      pair_read_edge = -1;
+      @(negedge clk);
+      push_write(address_at(first, first_last), '0);
+      push_write(address_at(second, second_last), {4{pattern}});
+      repeat (d + 1) @(negedge clk);
+      for (int i = 0; i < PAIR_READS; i++) push_read(address_at({first[24:5], 5'(20 + i)}, $urandom_range(63)));
+      wait_quiet("installs beside reads");
+      $display("installs beside reads, d %0d: round ended at %0t, first read of X1's block %0d cycles after X2's",
+               d, $realtime, pair_read_edge - pair_write_edge);
+      if (pair_read_edge - pair_write_edge != d) begin
+        model.fail($sformatf("installs beside reads: first read of X1's block taken %0d cycles after the write of X2, meant %0d",
+                             pair_read_edge - pair_write_edge, d));
+      end
+      read_page_lines(first, 2);
+      read_page_lines(second, 2);
+      wait_quiet("installs beside reads, elided reads");
+    end
+  endtask
+
   task automatic phase_leaf_sets();
     prepare_fill_regions();
     phase_leaf_set_commits();
@@ -1552,6 +1626,7 @@ module zpe_tb;
     phase_region_clear(16'hC3A1);
     phase_leaf_sets();
     phase_victim_behind_commit();
+    phase_installs_beside_reads();
     check_counters("ordinary");
   endtask
 
@@ -1626,6 +1701,143 @@ module zpe_tb;
     control.dram_latency_max = latency_max;
   endtask
 
+  // READS BEHIND THE INSTALL OF THEIR BLOCK
+  // Leaf-line writes accepted on dram_req, counted by line. A fill writes its
+  // victim back before it reads, so the line whose count moved tells which
+  // block the fill evicted.
+  int leaf_line_writes[bit [30:0]];
+
+  always @(posedge clk) begin
+    if (rst_n && dram_req_valid && dram_req_ready && dram_req_write && model.is_leaf(dram_req_address)) begin
+      if (!leaf_line_writes.exists(dram_req_address)) leaf_line_writes[dram_req_address] = 0;
+      leaf_line_writes[dram_req_address]++;
+    end
+  end
+
+  // Nine blocks of leaf set INSTALL_SET, each in a region of its own, so that
+  // each region's first commit installs its block. Block b holds the pattern
+  // page of index 16 + b, and the nine pages fall in nine pattern sets.
+  localparam logic [7:0] INSTALL_SET = 8'hE7;
+  localparam logic [11:0] INSTALL_TAG = 12'hD00;
+  localparam int INSTALL_BLOCKS = 9;
+  localparam int INSTALL_ROUNDS = 32;
+
+  function automatic logic [24:0] install_page(int block, int index);
+    return {INSTALL_TAG + 12'(block), INSTALL_SET, 5'(index)};
+  endfunction
+
+  function automatic int install_line_writes(int block);
+    logic [24:0] page;
+    logic [30:0] line;
+    page = install_page(block, 0);
+    line = {model.base, page[24:8]};
+    return leaf_line_writes.exists(line) ? leaf_line_writes[line] : 0;
+  endfunction
+
+  // The one block, other than skip, whose leaf line took one write since the
+  // counts in writes_before; -1 if none did and -2 if more than one did.
+  function automatic int install_evicted(int writes_before[INSTALL_BLOCKS], int skip);
+    int found;
+    found = -1;
+    for (int b = 0; b < INSTALL_BLOCKS; b++) begin
+      if (b != skip && install_line_writes(b) != writes_before[b]) begin
+        if (found >= 0 || install_line_writes(b) != writes_before[b] + 1) return -2;
+        found = b;
+      end
+    end
+    return found;
+  endfunction
+
+  // Handshake edges of one round, counted from the read that starts the fill.
+  bit install_watch = 0;
+  logic [24:0] install_watch_page;
+  longint install_cycle = 0;
+  longint install_start = 0;
+  longint install_fill_data = -1;
+  longint install_first_read = -1;
+  longint install_last_read = -1;
+
+  bit install_leaf_id[64];
+
+  always @(posedge clk) begin
+    install_cycle++;
+    if (install_watch) begin
+      if (dram_rd_valid && dram_rd_ready && install_leaf_id[dram_rd_id] && install_fill_data < 0) begin
+        install_fill_data = install_cycle;
+      end
+      if (dram_rd_valid && dram_rd_ready) install_leaf_id[dram_rd_id] = 0;
+      if (dram_req_valid && dram_req_ready && !dram_req_write) install_leaf_id[dram_req_id] = model.is_leaf(dram_req_address);
+      if (m2s_req_valid && m2s_req_ready && m2s_req_address[30:6] == install_watch_page) begin
+        if (install_first_read < 0) install_first_read = install_cycle;
+        install_last_read = install_cycle;
+      end
+    end
+  end
+
+  // The ninth install evicts a block B, whose pattern page X keeps its state
+  // and its pattern way. In each round, with DRAM reads of 40 cycles and all
+  // partners ready, a read of a backed page of B misses and fills B's line,
+  // and ten reads of X, one per cycle, are taken from 28 + k cycles after it,
+  // k = 0 to 31. The replay that installs B at R then passes reads of X that
+  // missed at D, where the pattern table is read only for a hit. Each must be
+  // answered with X's pattern, poison 0, which the model checks. The next
+  // round reads the block that this round's fill evicted.
+  task automatic phase_read_behind_install();
+    logic [24:0] pages[$];
+    int writes_before[INSTALL_BLOCKS];
+    int block;
+    int latency_min;
+    int latency_max;
+    logic [30:0] backed;
+    latency_min = control.dram_latency_min;
+    latency_max = control.dram_latency_max;
+    control.dram_latency_min = 40;
+    control.dram_latency_max = 40;
+
+    // installs, one commit at a time, since an install on the edge after
+    // another in the set takes the same way: the ninth evicts one of the
+    // first eight
+    block = -1;
+    for (int b = 0; b < INSTALL_BLOCKS; b++) begin
+      logic [24:0] one[$];
+      bit one_zero[$];
+      logic [127:0] one_pattern[$];
+      one.push_back(install_page(b, 16 + b));
+      one_zero.push_back(0);
+      one_pattern.push_back(random_pattern());
+      pages.push_back(one[0]);
+      foreach (writes_before[i]) writes_before[i] = install_line_writes(i);
+      commit_pages(one, one_zero, one_pattern);
+      block = install_evicted(writes_before, b);
+      if (b < INSTALL_BLOCKS - 1 && block != -1) begin
+        model.fail($sformatf("read behind install: commit %0d of set %h wrote a block back with free ways left", b, INSTALL_SET));
+      end
+    end
+
+    for (int k = 0; k < INSTALL_ROUNDS && block >= 0; k++) begin
+      backed = address_at(install_page(block, k % 16), $urandom_range(63));
+      foreach (writes_before[b]) writes_before[b] = install_line_writes(b);
+      install_watch_page = pages[block];
+      install_fill_data = -1;
+      install_first_read = -1;
+      install_last_read = -1;
+      install_watch = 1;
+      push_read(backed);
+      do @(negedge clk); while (!(m2s_req_valid && m2s_req_ready && m2s_req_address == backed));
+      install_start = install_cycle + 1;
+      repeat (27 + k) @(negedge clk);
+      for (int i = 0; i < 10; i++) push_read(address_at(pages[block], $urandom_range(63)));
+      wait_quiet("read behind install");
+      install_watch = 0;
+      $display("read behind install, round %0d: block %0d, fill data at +%0d, reads of its pattern page at +%0d to +%0d",
+               k, block, install_fill_data - install_start, install_first_read - install_start, install_last_read - install_start);
+      block = install_evicted(writes_before, -1);
+    end
+    if (block < 0) model.fail($sformatf("read behind install: %s block evicted by a fill of set %h", block == -1 ? "no" : "more than one", INSTALL_SET));
+    control.dram_latency_min = latency_min;
+    control.dram_latency_max = latency_max;
+  endtask
+
   // ELIDED READ LATENCY UNDER LOAD
   task automatic test_latency();
     logic [24:0] pages[$];
@@ -1656,6 +1868,8 @@ module zpe_tb;
     check_counters("latency");
     phase_hits_beside_fill();
     check_counters("hits beside a fill");
+    phase_read_behind_install();
+    check_counters("read behind install");
   endtask
 
   // PAGE ALLOCATOR
