@@ -61,21 +61,21 @@ The defects and their checks
        that was never read
      - such a request joins behind the fill entry and is decided at its
        replay (r_hit_seen, f86f306)
-     - none yet in the bench
-     - not measured by the project's bench
-     - not measured by the project's bench
+     - latency, read_behind_install
+     - 12 of 12 seeds fail, one read answered with zeros (round k = 25), TRACKER_ENTRIES 8 and 20
+     - 12 of 12 pass, both sizes
    * - no_stray_read fires on legal input
      - row_lookup came from the patched hits while the enables come from the
        compare, so a compare hit on a way the event's install had taken read
        a macro with no lookup
      - row_lookup is also set for a compare hit (f86f306)
-     - none yet in the bench
-     - not measured by the project's bench
-     - not measured by the project's bench
+     - ordinary, installs_beside_reads
+     - 12 of 12 seeds fail on no_stray_read at 50.97 to 51.59 us, both sizes
+     - 12 of 12 pass, both sizes
 
-All 12 bench runs pass on the RTL of f86f306: ``signoff run --only
-lock,design,bench`` (16 of 16 items, 68.01 GB/s, elided read 7 cycles worst,
-6 best). The same runs on the late change's RTL and bench (``make
+All 12 bench runs pass on the RTL of f86f306 with the checks of 131da8a:
+``signoff run --only lock,design,bench`` (16 of 16 items, 68.01 GB/s,
+elided read 7 cycles worst, 6 best). The same runs on the late change's RTL and bench (``make
 eco-rtl``, sign-off's bench on the patched sources) pass with the same
 figures. ``signoff run --only lock,design,bench,coverage,mutants`` at
 2aa99c3: coverage 100% of lines and 99.3% of branches, mutants 25 of 30 with
@@ -96,9 +96,18 @@ enables are not modelled.
 
 Weaknesses found and left open:
 
-- The two defects mended in f86f306 have no check in the project's bench
-  yet, so neither is shown to fail before its mend and pass after it by a
-  committed test. The 12 runs pass on f86f306.
+- read_behind_install catches the old RTL only in round k = 25, so it rests
+  on exact fill and replay timing; installs_beside_reads rests on the
+  assertion no_stray_read alone, which gate-level and mutant runs do not
+  carry.
+- Two commit-installs on consecutive edges in one set take the same way, so
+  the second writes back the first block although the set has free ways.
+  The reference model assumes no eviction there and flags a read of that
+  block (56 cycles against 7) in a scratch variant of the phase; the
+  committed phase reads backed pages instead. Not decided.
+- The random test has no mode with 10 to 14 blocks of one leaf set and
+  elision toggled mid-traffic. Seeds 100 to 399 of the random test pass at
+  TRACKER_ENTRIES 8 and 20 on f86f306.
 
 - The reference model's latency figure (tb/pkg/zpe_ref_pkg.sv,
   elided_read_hits) still leaves out reads while a fill of their leaf set is
