@@ -1774,21 +1774,56 @@ module zpe_tb;
     end
   end
 
-  // The ninth install evicts a block B, whose pattern page X keeps its state
-  // and its pattern way. In each round, with DRAM reads of 40 cycles and all
-  // partners ready, a read of a backed page of B misses and fills B's line,
-  // and ten reads of X, one per cycle, are taken from 28 + k cycles after it,
-  // k = 0 to 31. The replay that installs B at R then passes reads of X that
-  // missed at D, where the pattern table is read only for a hit. Each must be
-  // answered with X's pattern, poison 0, which the model checks. The next
-  // round reads the block that this round's fill evicted.
+  // A read of a backed page of the block misses and fills it, and reads of
+  // its pattern page follow on every second edge from the second (parity 0)
+  // or third (parity 1) edge after the fill data. The replay that installs
+  // the block enters S only on an edge after one with no handshake, and a
+  // read taken on that edge is the only one that can reach R behind the
+  // install without a hit at D. That edge is not seen at the ports, so each
+  // round fills twice, once with each parity. Every read of the pattern page
+  // must return its pattern, poison 0, which the model checks.
+  localparam int INSTALL_READS = 8;
+
+  task automatic fill_and_read_pattern(int block, int parity, int round, logic [24:0] pattern_page);
+    logic [30:0] backed;
+    int waited;
+    backed = address_at(install_page(block, $urandom_range(15)), $urandom_range(63));
+    install_watch_page = pattern_page;
+    install_fill_data = -1;
+    install_first_read = -1;
+    install_last_read = -1;
+    install_watch = 1;
+    push_read(backed);
+    do @(negedge clk); while (!(m2s_req_valid && m2s_req_ready && m2s_req_address == backed));
+    install_start = install_cycle;
+
+    waited = 0;
+    while (install_fill_data < 0 && waited < QUIET_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (install_fill_data < 0) model.fail($sformatf("read behind install: no fill of block %0d of set %h", block, INSTALL_SET));
+    if (parity == 1) @(negedge clk);
+    for (int i = 0; i < INSTALL_READS; i++) begin
+      push_read(address_at(pattern_page, $urandom_range(63)));
+      repeat (2) @(negedge clk);
+    end
+    wait_quiet("read behind install");
+    install_watch = 0;
+    $display("read behind install, round %0d, parity %0d: block %0d, DRAM latency %0d, fill data at +%0d, reads of its pattern page at +%0d to +%0d",
+             round, parity, block, control.dram_latency_min, install_fill_data - install_start,
+             install_first_read - install_start, install_last_read - install_start);
+  endtask
+
+  // The ninth install evicts one block, whose pattern page keeps its state
+  // and its pattern way. Each fill then takes the block that the last one
+  // evicted. Round k has DRAM reads of 20 + 2k cycles and all partners ready.
   task automatic phase_read_behind_install();
     logic [24:0] pages[$];
     int writes_before[INSTALL_BLOCKS];
     int block;
     int latency_min;
     int latency_max;
-    logic [30:0] backed;
     latency_min = control.dram_latency_min;
     latency_max = control.dram_latency_max;
     control.dram_latency_min = 40;
@@ -1815,23 +1850,13 @@ module zpe_tb;
     end
 
     for (int k = 0; k < INSTALL_ROUNDS && block >= 0; k++) begin
-      backed = address_at(install_page(block, k % 16), $urandom_range(63));
-      foreach (writes_before[b]) writes_before[b] = install_line_writes(b);
-      install_watch_page = pages[block];
-      install_fill_data = -1;
-      install_first_read = -1;
-      install_last_read = -1;
-      install_watch = 1;
-      push_read(backed);
-      do @(negedge clk); while (!(m2s_req_valid && m2s_req_ready && m2s_req_address == backed));
-      install_start = install_cycle + 1;
-      repeat (27 + k) @(negedge clk);
-      for (int i = 0; i < 10; i++) push_read(address_at(pages[block], $urandom_range(63)));
-      wait_quiet("read behind install");
-      install_watch = 0;
-      $display("read behind install, round %0d: block %0d, fill data at +%0d, reads of its pattern page at +%0d to +%0d",
-               k, block, install_fill_data - install_start, install_first_read - install_start, install_last_read - install_start);
-      block = install_evicted(writes_before, -1);
+      control.dram_latency_min = 20 + 2 * k;
+      control.dram_latency_max = 20 + 2 * k;
+      for (int parity = 0; parity < 2 && block >= 0; parity++) begin
+        foreach (writes_before[b]) writes_before[b] = install_line_writes(b);
+        fill_and_read_pattern(block, parity, k, pages[block]);
+        block = install_evicted(writes_before, -1);
+      end
     end
     if (block < 0) model.fail($sformatf("read behind install: %s block evicted by a fill of set %h", block == -1 ? "no" : "more than one", INSTALL_SET));
     control.dram_latency_min = latency_min;
