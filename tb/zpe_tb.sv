@@ -2667,29 +2667,125 @@ module zpe_tb;
   endtask
 
   // RANDOM TRAFFIC AND RESETS FROM RANDOM STATES
+  // 10 to 14 blocks of one leaf set, each in a region of its own, hold one to
+  // three elided pages each, zero or pattern. The set has more blocks than
+  // ways, so reads of these blocks, elided and backed pages alike, taken in
+  // random order with random gaps, meet fills, write-backs and the replays
+  // that install a block. Reads come in visits of a few reads to one block.
+  localparam int EVICTION_GROUP = 6;
+  localparam int EVICTION_TAG = 16;
+
+  // leaf lines whose fill data was accepted on dram_rd
+  bit eviction_watch = 0;
+  logic [30:0] eviction_leaf_line[64];
+  bit eviction_leaf_id[64];
+  logic [30:0] eviction_fills[$];
+
+  always @(posedge clk) begin
+    if (eviction_watch) begin
+      if (dram_rd_valid && dram_rd_ready && eviction_leaf_id[dram_rd_id]) eviction_fills.push_back(eviction_leaf_line[dram_rd_id]);
+      if (dram_rd_valid && dram_rd_ready) eviction_leaf_id[dram_rd_id] = 0;
+      if (dram_req_valid && dram_req_ready && !dram_req_write) begin
+        eviction_leaf_id[dram_req_id] = model.is_leaf(dram_req_address);
+        eviction_leaf_line[dram_req_id] = dram_req_address;
+      end
+    end
+  end
+
+  function automatic logic [24:0] eviction_page(logic [24:0] elided[$], int elided_count[$], int set, int block);
+    if ($urandom_range(3) == 0) return {12'(EVICTION_TAG + block), 8'(set), 5'($urandom_range(31))};
+    return elided[3 * block + $urandom_range(elided_count[block] - 1)];
+  endfunction
+
+  function automatic bit page_outstanding(logic [24:0] page);
+    foreach (model.outstanding[tag]) if (model.outstanding[tag].address[30:6] == page) return 1;
+    return 0;
+  endfunction
+
+  // A read behind the install must be to another page than the one whose
+  // miss started the fill, since a read of that page waits behind it anyway.
+  function automatic logic [24:0] eviction_follow_page(logic [24:0] elided[$], int elided_count[$], int set, int block);
+    logic [24:0] choices[$];
+    for (int i = 0; i < elided_count[block]; i++) begin
+      if (!page_outstanding(elided[3 * block + i])) choices.push_back(elided[3 * block + i]);
+    end
+    if (choices.size() == 0) return {12'(EVICTION_TAG + block), 8'(set), 5'($urandom_range(31))};
+    return choices[$urandom_range(choices.size() - 1)];
+  endfunction
+
   task automatic phase_evictions();
     logic [24:0] pages[$];
     bit zero[$];
     logic [127:0] patterns[$];
+    logic [24:0] elided[$];
+    int elided_count[$];
     int set;
+    int blocks;
+    bit reads_done;
     set = $urandom_range(255);
-    for (int group = 0; group < 2; group++) begin
-      pages.delete();
-      zero.delete();
-      patterns.delete();
-      for (int i = 0; i < 6; i++) begin
-        pages.push_back({12'(16 + 6 * group + i), 8'(set), 5'($urandom_range(31))});
-        zero.push_back(1);
-        patterns.push_back('0);
+    blocks = $urandom_range(14, 10);
+
+    // elided pages, committed six at a time to stay within the tracker
+    for (int b = 0; b < blocks; b++) begin
+      int first;
+      first = $urandom_range(31);
+      elided_count.push_back($urandom_range(3, 1));
+      for (int i = 0; i < 3; i++) begin
+        elided.push_back({12'(EVICTION_TAG + b), 8'(set), 5'(first + 7 * i)});
+        if (i >= elided_count[b]) continue;
+        pages.push_back(elided[3 * b + i]);
+        zero.push_back($urandom_range(2) == 0);
+        patterns.push_back(random_pattern());
+        if (pages.size() == EVICTION_GROUP) begin
+          commit_pages(pages, zero, patterns);
+          pages.delete();
+          zero.delete();
+          patterns.delete();
+        end
       end
-      commit_pages(pages, zero, patterns);
     end
-    for (int round = 0; round < 3; round++) begin
-      for (int i = 0; i < 12; i++) begin
-        wait_queue_room(4);
-        push_read(address_at({12'(16 + i), 8'(set), 5'($urandom_range(31))}, $urandom_range(63)));
+    if (pages.size() != 0) commit_pages(pages, zero, patterns);
+
+    eviction_fills.delete();
+    eviction_watch = 1;
+    reads_done = 0;
+    fork
+      // visits of two to five reads to a random block
+      begin
+        for (int visit = 0; visit < 4 * blocks; visit++) begin
+          int b;
+          int reads;
+          b = $urandom_range(blocks - 1);
+          reads = $urandom_range(5, 2);
+          for (int i = 0; i < reads; i++) begin
+            cycles($urandom_range(7) == 0 ? $urandom_range(80, 20) : $urandom_range(12, 1));
+            wait_queue_room(2);
+            push_read(address_at(eviction_page(elided, elided_count, set, b), $urandom_range(63)));
+          end
+        end
+        reads_done = 1;
       end
-    end
+
+      // The replay that installs a filled block takes S a few edges after
+      // the fill data, and only a read accepted on that edge passes D
+      // before the install. After three fills in four, a read of the block
+      // is offered on the second or third edge after its data.
+      begin
+        while (!reads_done) begin
+          @(negedge clk);
+          while (eviction_fills.size() != 0) begin
+            logic [30:0] line;
+            int b;
+            line = eviction_fills.pop_front();
+            b = int'(line[16:5]) - EVICTION_TAG;
+            if (line[4:0] != 5'(set >> 3) || b < 0 || b >= blocks || $urandom_range(3) == 0) continue;
+            if ($urandom_range(1) == 0) @(negedge clk);
+            push_read(address_at(eviction_follow_page(elided, elided_count, set, b), $urandom_range(63)));
+          end
+        end
+      end
+    join
+    eviction_watch = 0;
     wait_quiet("evictions");
   endtask
 
