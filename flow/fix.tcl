@@ -100,7 +100,30 @@ remove_fillers
 # incremental route of the global-route stage sent a repaired long wire
 # round the south band (282 ps on one net, record r35).
 global_route -start_incremental -resistance_aware
-repair_ties fix
+
+# TIE CELLS
+# repair_tie_fanout replaces every tie cell, also one that drives a single
+# pin, and puts the new one beside its load. On pass G's route it piled 138
+# new tie cells against the write-mask pins of the tracker's register
+# files, and the detailed route after it stalled at about 450 violations
+# (record r46). The tree stage has given each load a tie of its own, so the
+# ties are kept unless one drives more than one pin.
+set shared_ties 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+        && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 2} {
+      incr shared_ties
+    }
+  }
+}
+if {$shared_ties > 0} {
+  repair_ties fix
+} else {
+  puts "fix: every tie cell drives one pin, so the ties are kept"
+}
+
 # The nets that the repair changes lose their extracted parasitics. With no
 # estimate the resizer timed them with wire-load models (EST-0027), and the
 # last repair of pass D's route read -46.34 ps by its own estimate but

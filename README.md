@@ -31,7 +31,7 @@ What is open, each with its figures in `signoff/pending`:
 - Sign-off's routing and clocks groups on pass G (stopped unfinished), and sdc, constrained and exceptions.
 - Mutants: 25 of 30 against 26 (control 20 of 20), the same five survivors on the RTL of f86f306. They change only the payload of a DRAM command that is not valid, or no output, or need more events than the bench's time budget (runs/r34_mutant_tests.rst, runs/r38_mutant_idle_gates.rst).
 - The late change on pass G: not run. On pass F's final database the ECO stage kept 99.26% of the frozen cells in place and the new compare into `u_pipeline.r_equal_view` read -45.88 ps by its estimate (record r44); no ECO run has reached its detailed route, so the ECO has no routed database, GDS, views or sign-off timing.
-- Weaknesses of the two newest checks: the latency run's read_behind_install catches the old RTL in one round of 32 (k = 25), so it rests on exact fill and replay timing; the ordinary run's installs_beside_reads rests on the assertion no_stray_read alone, which gate-level and mutant runs do not carry. Two commit-installs on consecutive edges in one set take the same way and write back the first block although the set has free ways; the reference model does not expect that eviction, and whether the rule or the model should change is not decided (record r45).
+- The ordinary run's installs_beside_reads rests on the assertion no_stray_read alone, which gate-level and mutant runs do not carry. The random test's eviction phase (10 to 14 blocks of one leaf set, 84dd5a2) does not toggle elision in the middle of its traffic (record r46). Two commit-installs on consecutive edges in one set take the same way and write back the first block although the set has free ways; the reference model does not expect that eviction, and whether the rule or the model should change is not decided (record r45).
 - Known weaknesses of the checks: the reference model's latency figure leaves out reads while a fill of their leaf set is outstanding (the latency test's hits_beside_fill phase times them with its own monitor); the pipeline model keeps one page per leaf block, so it does not exercise the join of a request that hits only through an install after its D stage, and it has no leaf-data enables (record r45).
 - The record row and a whole `signoff run`, and release 1.0.
 
