@@ -695,6 +695,39 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - 39,115 (design area, 58%)
      - 22,977,972 kB (GNU time, route, 21.9 GiB), no swap
      - r45_design_repairs_and_pass_g.rst
+   * - pass G, last repair (ties made again)
+     - f86f306
+     - detailed route stopped after 33 steps, not converged
+     - -121.92 (repair's own timing on sign-off's parasitics)
+     - -19.13 (end points)
+     - +3.26 (repair's own timing)
+     - none reported
+     - 421 to 855 violations from step 10, 2,318 after step 33
+     - not measured
+     - about 25 GiB (router's own figure)
+     - r46_pass_g_repair_and_eco.rst
+   * - pass G, last repair (ties kept)
+     - f86f306
+     - second full reroute, stopped
+     - as above
+     - as above
+     - as above
+     - none reported
+     - 34,363 after the first full reroute
+     - not measured
+     - not measured (machine swapping)
+     - r46_pass_g_repair_and_eco.rst
+   * - late change on pass G's final database
+     - f86f306 with the late change
+     - first full reroute at 70%, stopped
+     - -172.58 (stage's placement estimate)
+     - not measured
+     - -94.21 (estimate)
+     - none reported
+     - 32,139 at 70% of the first full reroute
+     - 40,193 (design area, 59%)
+     - not measured
+     - r46_pass_g_repair_and_eco.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst,
 the early IR look on the frozen placement in r16_early_ir_look.rst, and the
@@ -718,4 +751,6 @@ port-register move, pass F's global route and the ECO's clock pins in
 r43_third_repair_signoff_tree_ports_eco_clock_pins.rst; pass F's detailed
 route, its last repair that did not route, its final database at sign-off
 and the ECO's clock trees in r44_pass_f_route_and_signoff.rst; the design
-repairs, their bench checks and pass G in r45_design_repairs_and_pass_g.rst.
+repairs, their bench checks and pass G in r45_design_repairs_and_pass_g.rst;
+pass G's last repair, the late change on pass G and the two stronger bench
+checks in r46_pass_g_repair_and_eco.rst.

@@ -164,7 +164,7 @@ guides on 12 threads, did not converge:
    * - step 33 (3-gcell workers, ripup of all nets)
      - 2,318
 
-The run was stopped by hand after step 33, 3 h 20 min after the stage
+The run was stopped by hand after step 33, 3 h 42 min after the stage
 started, since it could not converge and then be signed off in the time
 left. The router writes no database and no marker report before its table
 ends, so the markers were not seen. What the repair changed was read
@@ -184,3 +184,47 @@ the route stage had routed were made again and stacked against the macro
 edge. The last-repair stage now keeps the ties when each one drives a single
 pin (flow/fix.tcl). The tree stage, where synthesis leaves shared ties,
 still repairs them.
+
+The stage was run again with that change (``make fix`` at 19d182e's
+flow/fix.tcl, 06:19). Its repair repeated the first run's figures up to the
+ties, printed ``fix: every tie cell drives one pin, so the ties are kept``,
+and its first full reroute left 34,363 violations (34,796 before). It was
+stopped during the second full reroute, 1 h 29 min in, together with every
+other run, for this record to land: with this detailed route, the ECO's
+detailed route and two sign-off runs side by side, 44 of 47 GiB and 15 GiB
+of swap were in use, and neither router finished a step in the last 70
+minutes. Whether the kept ties let the route converge is therefore not
+known. One detailed route of this size at a time is what the machine holds.
+
+The ECO's route
+---------------
+
+The ECO stage's incremental global route (``global_route
+-end_incremental``, no resistance-aware option) ran 2 h 20 min on one
+thread in its maze routing, from 03:56 to 06:16, and wrote no congestion
+report, so it ended without overflow. Its checkpoint is
+build/eco/final/zpe_placed.odb. The detailed route, every net again from
+the guides, had reached 70% of its first full reroute with 32,139
+violations when it was stopped with the rest. So the ECO still has no
+routed database, GDS, views or sign-off timing. The fix stage's
+incremental route of 1,851 changed nets took about 2 minutes, and the
+ECO's touches the nets of 9,958 added and 1,049 removed cells.
+
+Sign-off in parts on pass G's final database
+--------------------------------------------
+
+``--only routing,clocks`` (from 05:10) and ``--only
+sdc,constrained,exceptions`` (from 06:05), each with ``-D stage=final_g``,
+were stopped unfinished with the rest. No group result came from them.
+
+What this record leaves open
+----------------------------
+
+- The last repair on pass G with the ties kept, its route, final database
+  and sign-off.
+- The ECO's detailed route, views and sign-off (its start would then be the
+  repaired final database, not this copy).
+- Sign-off's routing, clocks, sdc, constrained and exceptions groups on any
+  pass G database, and a whole ``signoff run``.
+- Setup (-121.92 ps by the repair's own timing, not routed), hold and slew
+  on a routed database stay as record r45 gives them.
