@@ -516,18 +516,27 @@ module zpe_pipeline
   assign pattern_lookup = d_valid && (d_request.kind != KIND_INVALIDATE) &&
                           (|d_hits_now) && d_summary_now && d_state_pattern;
 
-  // Whether the page's block hit as D saw it, where the pattern table is read. A hit that an
-  // install creates later has no pattern read behind it, so its request waits behind the fill
-  // like a request that missed (r_miss).
-  logic p_hit_seen;
-  logic r_hit_seen;
+  // Whether the page's block hit as D saw it, where the pattern table is read. A hit that a
+  // fill's install creates later has no pattern read behind it, so its request waits behind
+  // the fill like a request that missed (r_miss). An install made by a region's first commit
+  // is not a fill: the only elided page of its row is the committed page, whose state and
+  // pattern reach D, P and R from the commit itself, so a hit it creates while the request
+  // is in D or P counts as seen.
+  logic  p_hit_seen;
+  logic  r_hit_seen;
+  near_t d_near_next;
+  logic  d_commit_install;
+  logic  p_commit_install;
+
+  assign d_near_next = near_of(r_compare_page, r_compare_pattern, d_page, d_data[127:0]);
+  assign d_commit_install = tag_write && !head_again && d_near_next.set && d_near_next.leaf_tag;
 
   always_ff @(posedge clk) begin
     if (d_valid) begin
-      p_hit_seen <= |d_hits_now;
+      p_hit_seen <= (|d_hits_now) || d_commit_install;
     end
     if (p_valid) begin
-      r_hit_seen <= p_hit_seen;
+      r_hit_seen <= p_hit_seen || p_commit_install;
     end
   end
 
@@ -692,6 +701,7 @@ module zpe_pipeline
   logic [1:0] r_state;
 
   assign p_near_next = near_of(r_compare_page, r_compare_pattern, p_page, p_data[127:0]);
+  assign p_commit_install = tag_write && !head_again && p_near_next.set && p_near_next.leaf_tag;
   assign p_same_index = (r_compare_page[4:0] == p_page[4:0]);
   assign p_state_plain = state_at(p_current.row, p_index_select);
   assign p_event_row = row_write && p_near_next.set &&
@@ -921,8 +931,8 @@ module zpe_pipeline
   // A read that finds its page elided on the way into R is expected to be answered at R
   // from the state bits and pattern it carries. The guess takes the summary bit, hit and
   // state formed with the decision of that edge, since a commit of the read's own page can
-  // be decided as the read enters R, and a hit that D did not see, which waits behind its
-  // fill. The response output takes the state and pattern from
+  // be decided as the read enters R, and the hit-at-D term of r_miss: a hit that only a
+  // fill's install made after D waits behind the fill. The response output takes the state and pattern from
   // copies loaded for reads only, which keep its 512 loads off r_view and the decision. A
   // pattern written by that commit reaches R in the event register.
   always_ff @(posedge clk) begin
@@ -930,7 +940,7 @@ module zpe_pipeline
       r_expected <= 1'b0;
     end else begin
       r_expected <= p_valid && (p_request.kind == KIND_READ) && p_summary_next && p_hit_next &&
-                    p_hit_seen && (p_state_next != STATE_BACKED);
+                    (p_hit_seen || p_commit_install) && (p_state_next != STATE_BACKED);
     end
   end
 
@@ -974,7 +984,7 @@ module zpe_pipeline
       p_class <= d_class;
       p_view <= d_current;
       p_track <= d_track_current;
-      p_near <= near_of(r_compare_page, r_compare_pattern, d_page, d_data[127:0]);
+      p_near <= d_near_next;
       p_pattern_read <= pattern_lookup;
       p_index_select <= d_index_select;
     end
