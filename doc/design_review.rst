@@ -152,7 +152,7 @@ Findings
        Requests that wait for a fill, a materialization or a credit leave the
        pipeline for the wait queue. Later requests queue behind them only for
        the same page, or behind a fill when they miss in its leaf set or hit
-       only through an install made after their D stage.
+       only through a fill's install made after their D stage.
      - latency (elided reads with busy channels, DRAM reads and
        materializations), workload. Goal bench_max_elided_read_cycles at most
        7 over all runs.

@@ -716,20 +716,21 @@ needs no fill.
 
 A request joins the wait queue behind an entry that holds its page. It also
 joins behind an entry that waits for a fill of its leaf set when it misses the
-leaf cache, or when its block hits only through an install that it did not see
-in stage D. Stage D is two cycles after stage S, and the pattern table is read
-there only for a request whose block hits. A request that hits only through a
-later install therefore waits behind the fill entry, which stays in the queue
-until its own replay, and is decided at its own replay with its page's pattern
-read again. A request whose block hit in stage D and still hits at R is decided
+leaf cache, or when its block hits only through a fill's install that it did
+not see in stage D. Stage D is two cycles after stage S, and the pattern table
+is read there only for a request whose block hits. A request that hits only
+through a later fill therefore waits behind the fill entry, which stays in the
+queue until its own replay, and is decided at its own replay with its page's
+pattern read again. A request whose block hit in stage D and still hits at R is decided
 at once, as is a request whose region bit is clear, so an elided read of a
 resident block keeps its latency while a fill of another block of its set is
 outstanding. MemInv reads no leaf and joins only behind an entry for its page.
 
-The install made by the first commit in a region is not a fill. A read that
-hits only through such an install finds no fill entry and is decided at once.
-The only elided page in that new row is the committed page, and the read takes
-that page's state and pattern from the commit.
+The install made by the first commit in a region is not a fill. A request
+whose block hits only through such an install is decided at once, also while a
+fill of another block of its set is outstanding. The only elided page in that
+new row is the committed page, and the request takes that page's state and
+pattern from the commit.
 
 A request that misses while a fill is outstanding joins the queue and starts no
 fill of its own. Only the head of the queue replays, and an entry keeps its
@@ -1020,8 +1021,8 @@ Latency and throughput
 
 Elided read latency is measured for a read of a zero, pattern or lost page that
 hits the metadata cache (summary bit set, leaf block resident when the read is
-in stage D or installed by the commit of its own page, no wait-queue entry for
-its page), with no earlier synthesized response still waiting for
+decided at R, and already in stage D unless the commit of its own page
+installed it, no wait-queue entry for its page), with no earlier synthesized response still waiting for
 S2M DRS and s2m_drs_ready high from its handshake on:
 
   elided_read_cycles = (edge on which s2m_drs_valid is first sampled high with
@@ -1162,10 +1163,11 @@ Requests that meet
      - They go on. Their order against the materialization is free.
    * - Fill with later requests to the same leaf set
      - Requests to its page, requests that miss the leaf cache and requests
-       whose block hits only through an install they did not see in stage D
-       wait behind it in order. Requests that hit in stage D and still hit
-       at R, requests whose region bit is clear and MemInv to other pages go
-       on.
+       whose block hits only through a fill's install they did not see in
+       stage D wait behind it in order. Requests that hit in stage D and
+       still hit at R, requests whose block hits through the install of its
+       region's first commit, requests whose region bit is clear and MemInv
+       to other pages go on.
    * - Request to a page whose earlier request is in the wait queue or
        replaying from it
      - Decided after it, also when the earlier request misses again at its

@@ -302,7 +302,7 @@ later request joins behind an entry for its page. It also joins behind an
 entry that waits for a fill of its leaf set in two cases:
 
 * it misses the leaf cache at R,
-* its block hits at R only through an install made after its D stage.
+* its block hits at R only through a fill's install made after its D stage.
 
 Because the pattern-table lookup in D is made only for a hit (Read path), a
 request of the second kind has no pattern behind its hit. It waits behind the
@@ -315,10 +315,12 @@ behind an entry for its page, so NDRs for a line keep request order. The
 registered guess that a read will be answered at R (r_expected) takes the same
 hit-at-D term.
 
-An install by the first commit in a region is not a fill. A read that hits
-only through such an install finds no fill entry and is decided at once. This
-is safe because the committed page is the only elided page of the new row,
-and its pattern reaches R in the event register.
+An install by the first commit in a region is not a fill. A request whose block
+hits only through such an install counts its hit as seen at D when the install
+is made while the request is in D or P, so it is decided at once, also while a
+fill of another block of its set is outstanding, and a read of it is expected
+at R. This is safe because the committed page is the only elided page of the
+new row, and its state and pattern reach P and R in the event register.
 
 Only the head replays. Its fill or materialization starts from the decision at
 R, either when it enters an empty queue or when it reaches the head. A replay
