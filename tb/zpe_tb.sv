@@ -1863,6 +1863,240 @@ module zpe_tb;
     control.dram_latency_max = latency_max;
   endtask
 
+  // READS BEHIND THE FIRST COMMIT OF A REGION
+  // Reads of page X from the first, second or third edge after the write that
+  // completes it, where that commit is the first in X's region and installs
+  // X's block. The reference model leaves these reads out of its latency
+  // figure while the completing write is open, so they are timed here.
+  localparam int FIRST_COMMIT_ROUNDS = 16;
+  localparam int FIRST_COMMIT_READS = 6;
+  localparam int FIRST_COMMIT_FILL_LEAD = 12;
+
+  bit first_watch = 0;
+  logic [24:0] first_page;
+  logic [30:0] first_completing;
+  logic [30:0] first_fill_address;
+  logic [511:0] first_data;
+  longint first_cycle = 0;
+  longint first_commit_edge = -1;
+  longint first_read_edge = -1;
+  longint first_last_answer = -1;
+  longint first_fill_edge = -1;
+  longint first_fill_answer = -1;
+  logic [15:0] first_fill_tag;
+  bit first_fill_watch = 0;
+  bit first_leaf_id[64];
+  longint first_fill_request = -1;
+  longint first_fill_data = -1;
+  longint first_accept[bit [15:0]];
+  realtime first_accept_time[bit [15:0]];
+  logic [30:0] first_address[bit [15:0]];
+  int first_answered = 0;
+  int first_worst = -1;
+  int first_early = 0;
+
+  always @(posedge clk) begin
+    first_cycle++;
+    if (first_watch) begin
+      if (s2m_drs_valid && first_accept.exists(s2m_drs_tag)) begin
+        int latency;
+        logic [30:0] address;
+        address = first_address[s2m_drs_tag];
+        latency = int'(first_cycle - first_accept[s2m_drs_tag] - 1);
+        if (latency > first_worst) first_worst = latency;
+        if (latency > ELIDED_READ_LIMIT) begin
+          model.fail($sformatf("read behind first commit: page %h line %0d accepted on edge e+%0d at %t took %0d cycles, limit %0d",
+                               first_page, address[5:0], first_accept[s2m_drs_tag] - first_commit_edge,
+                               first_accept_time[s2m_drs_tag], latency, ELIDED_READ_LIMIT));
+        end
+        if (s2m_drs_data !== first_data || s2m_drs_poison !== 1'b0) begin
+          model.fail($sformatf("read behind first commit: page %h line %0d accepted on edge e+%0d answered with poison %b and data %h, expected %h",
+                               first_page, address[5:0], first_accept[s2m_drs_tag] - first_commit_edge, s2m_drs_poison,
+                               s2m_drs_data, first_data));
+        end
+        first_answered++;
+        first_last_answer = first_cycle;
+        first_accept.delete(s2m_drs_tag);
+        first_accept_time.delete(s2m_drs_tag);
+        first_address.delete(s2m_drs_tag);
+      end
+      if (s2m_drs_valid && first_fill_edge >= 0 && first_fill_answer < 0 && s2m_drs_tag == first_fill_tag) first_fill_answer = first_cycle;
+      if (m2s_rwd_valid && m2s_rwd_ready && m2s_rwd_address == first_completing) first_commit_edge = first_cycle;
+      if (m2s_req_valid && m2s_req_ready && m2s_req_address[30:6] == first_page) begin
+        if (first_commit_edge < 0) begin
+          first_early++;
+        end else begin
+          first_accept[m2s_req_tag] = first_cycle;
+          first_accept_time[m2s_req_tag] = $realtime;
+          first_address[m2s_req_tag] = m2s_req_address;
+          if (first_read_edge < 0) first_read_edge = first_cycle;
+        end
+      end
+      if (first_fill_watch && first_fill_edge >= 0) begin
+        if (dram_rd_valid && dram_rd_ready && first_leaf_id[dram_rd_id] && first_fill_data < 0) first_fill_data = first_cycle;
+        if (dram_rd_valid && dram_rd_ready) first_leaf_id[dram_rd_id] = 0;
+        if (dram_req_valid && dram_req_ready && !dram_req_write && model.is_leaf(dram_req_address)) begin
+          first_leaf_id[dram_req_id] = 1;
+          if (first_fill_request < 0) first_fill_request = first_cycle;
+        end
+      end
+      if (first_fill_watch && m2s_req_valid && m2s_req_ready && m2s_req_address == first_fill_address) begin
+        first_fill_edge = first_cycle;
+        first_fill_tag = m2s_req_tag;
+      end
+    end
+  end
+
+  function automatic bit first_set_free(logic [7:0] set, logic [7:0] used[$]);
+    return model.set_blocks[set] == 0 && !(set inside {used});
+  endfunction
+
+  function automatic logic [11:0] first_free_tag(logic [3:0] high, logic [11:0] other);
+    logic [11:0] tag;
+    do tag = 12'($urandom()); while (tag == other || model.summary.exists({tag, high}));
+    return tag;
+  endfunction
+
+  // One page per round, in a region with no commit yet and a leaf set with
+  // no block. Rounds 0 to 5 read X alone. Rounds 6 to 9 offer a read of a
+  // data page beside the completing write, and rounds 10 to 15 first commit
+  // a page in the region of block Y of X's set and read Y twelve edges ahead
+  // of the completing write, so that Y's fill is outstanding throughout.
+  //
+  // A read beside the completing write makes the entry arbiter choose. When
+  // the read wins, the write waits a cycle and a read of X taken on the next
+  // edge waits behind it, one stage behind the commit and one cycle late,
+  // which is the only way to reach that case from the ports. The arbiter
+  // alternates between fresh requests, and the write's wait sets it back to
+  // the read, so every such round after the first takes the read first. The
+  // write's win shows as the read of X taken on e+2 instead.
+  task automatic phase_read_behind_first_commit();
+    logic [7:0] used[$];
+    int latency_min;
+    int latency_max;
+    int waited_rounds;
+    latency_min = control.dram_latency_min;
+    latency_max = control.dram_latency_max;
+    waited_rounds = 0;
+
+    for (int round = 0; round < FIRST_COMMIT_ROUNDS; round++) begin
+      bit beside;
+      bit with_fill;
+      int offset;
+      bit zero;
+      logic [127:0] pattern;
+      logic [7:0] set;
+      logic [7:0] side_set;
+      logic [11:0] tag;
+      logic [11:0] fill_tag;
+      int stride;
+      int start;
+      logic [511:0] data;
+      string kind;
+      string detail;
+
+      beside = round inside {[6:9]};
+      with_fill = round >= 10;
+      offset = beside ? 1 : 1 + (round / 2) % 3;
+      zero = round % 2 == 0;
+      pattern = random_pattern();
+      data = zero ? '0 : {4{pattern}};
+
+      // page X, and Y's set neighbour in the same region
+      do set = 8'($urandom()); while (!first_set_free(set, used));
+      used.push_back(set);
+      do side_set = {set[7:4], 4'($urandom())}; while (side_set == set || !first_set_free(side_set, used));
+      used.push_back(side_set);
+      tag = first_free_tag(set[7:4], 12'hFFF);
+      fill_tag = first_free_tag(set[7:4], tag);
+      do first_page = {tag, set, 5'($urandom())};
+      while (!zero && model.way_valid[first_page[7:0]][0] && model.way_valid[first_page[7:0]][1]);
+      first_fill_address = address_at({fill_tag, set, 5'($urandom())}, $urandom_range(63));
+      if (model.pages.exists(first_page) || with_fill && model.pages.exists(first_fill_address[30:6])) begin
+        model.fail($sformatf("read behind first commit: page %h or %h already in use", first_page, first_fill_address[30:6]));
+      end
+
+      // summary bit for Y's region, from a page of another block
+      if (with_fill) begin
+        push_page({fill_tag, side_set, 5'($urandom())}, 1, '0);
+        wait_quiet("read behind first commit, summary");
+      end
+
+      // 63 lines of X
+      stride = 2 * $urandom_range(31) + 1;
+      start = $urandom_range(63);
+      for (int i = 0; i < 63; i++) push_write(address_at(first_page, (start + i * stride) % 64), data);
+      first_completing = address_at(first_page, (start + 63 * stride) % 64);
+      wait_quiet("read behind first commit, lines");
+
+      first_data = data;
+      first_commit_edge = -1;
+      first_read_edge = -1;
+      first_last_answer = -1;
+      first_fill_edge = -1;
+      first_fill_answer = -1;
+      first_fill_request = -1;
+      first_fill_data = -1;
+      foreach (first_leaf_id[i]) first_leaf_id[i] = 0;
+      first_answered = 0;
+      first_worst = -1;
+      first_early = 0;
+      first_fill_watch = with_fill;
+      first_watch = 1;
+
+      // Y misses and waits for a fill of 150 to 300 cycles
+      if (with_fill) begin
+        control.dram_latency_min = 150;
+        control.dram_latency_max = 300;
+        @(negedge clk);
+        push_read(first_fill_address);
+        do @(negedge clk); while (first_fill_edge < 0);
+        repeat (FIRST_COMMIT_FILL_LEAD - 3) @(negedge clk);
+      end
+
+      // The driver offers a request from the edge after it is queued, and
+      // every partner is ready, so a read queued offset negedges after the
+      // completing write is taken offset edges after it.
+      @(negedge clk);
+      if (beside) push_read(data_address());
+      push_write(first_completing, data);
+      repeat (offset) @(negedge clk);
+      for (int i = 0; i < FIRST_COMMIT_READS; i++) push_read(address_at(first_page, $urandom_range(63)));
+      wait_quiet("read behind first commit");
+      first_watch = 0;
+      first_fill_watch = 0;
+
+      kind = zero ? "zero" : "pattern";
+      detail = "";
+      if (beside) detail = ", a data read beside the completing write";
+      if (with_fill) begin
+        detail = $sformatf(", read of %h at e-%0d, fill data at e+%0d, read answered at e+%0d", first_fill_address,
+                           first_commit_edge - first_fill_edge, first_fill_data - first_commit_edge,
+                           first_fill_answer - first_commit_edge);
+      end
+      $display("read behind first commit, round %0d: %s page %h, %0d reads from edge e+%0d, worst %0d cycles%s",
+               round, kind, first_page, first_answered, first_read_edge - first_commit_edge, first_worst, detail);
+      if (beside && first_read_edge - first_commit_edge == 1) waited_rounds++;
+      if (beside && first_read_edge - first_commit_edge == 2) offset = 2;
+      if (first_commit_edge < 0 || first_read_edge - first_commit_edge != offset || first_early != 0) begin
+        model.fail($sformatf("read behind first commit, round %0d: first read on edge e+%0d, expected e+%0d, %0d reads at or before e",
+                             round, first_read_edge - first_commit_edge, offset, first_early));
+      end
+      if (first_answered != FIRST_COMMIT_READS) begin
+        model.fail($sformatf("read behind first commit, round %0d: %0d of %0d reads of page %h answered", round, first_answered,
+                             FIRST_COMMIT_READS, first_page));
+      end
+      if (!model.page_elided(first_page)) model.fail($sformatf("read behind first commit: page %h not elided", first_page));
+      if (with_fill && (first_fill_request < 0 || first_fill_request > first_commit_edge || first_fill_data <= first_last_answer)) begin
+        model.fail($sformatf("read behind first commit, round %0d: the fill for %h was not outstanding from e to the last answer for page %h",
+                             round, first_fill_address, first_page));
+      end
+      control.dram_latency_min = latency_min;
+      control.dram_latency_max = latency_max;
+    end
+    if (waited_rounds == 0) model.fail("read behind first commit: no read of X waited behind its completing write");
+  endtask
+
   // ELIDED READ LATENCY UNDER LOAD
   task automatic test_latency();
     logic [24:0] pages[$];
@@ -1895,6 +2129,8 @@ module zpe_tb;
     check_counters("hits beside a fill");
     phase_read_behind_install();
     check_counters("read behind install");
+    phase_read_behind_first_commit();
+    check_counters("read behind first commit");
   endtask
 
   // PAGE ALLOCATOR
