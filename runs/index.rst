@@ -728,6 +728,50 @@ an estimate. Hold is at FF. Before the clock tree, clocks are ideal.
      - 40,193 (design area, 59%)
      - not measured
      - r46_pass_g_repair_and_eco.rst
+   * - pass H, synthesis to placement
+     - eaa1f87 (built at eaa1f87), flow of 19d182e
+     - detailed placement
+     - -25.16
+     - -3.98
+     - not run
+     - not routed
+     - not run
+     - 36,128 (53%); 100,427 logic cells after synthesis (17,863 um2)
+     - 2,291,896 kB (GNU time, placement)
+     - r47_first_commit_mend_and_pass_h.rst
+   * - pass H, tree
+     - as above
+     - tree
+     - -79.27
+     - -50.49
+     - -28.70 (4,437 hold buffers)
+     - not routed
+     - not run
+     - 40,230 (59%)
+     - 3,460,592 kB (GNU time)
+     - r47_first_commit_mend_and_pass_h.rst
+   * - pass H, global route without repair
+     - as above (GRT_REPAIR=0)
+     - global route
+     - -76.54
+     - -44.96
+     - -22.36
+     - 0 (15 extra iterations)
+     - not run
+     - not reported
+     - 5,814,876 kB (GNU time)
+     - r47_first_commit_mend_and_pass_h.rst
+   * - pass H, detailed route and final without repair
+     - as above, ``make final FIX_REPAIR=0``
+     - final; sign-off in parts, project checks
+     - -126.07 at sign-off (TT passes), output -71.1
+     - -61.78
+     - -33.9 at sign-off (FF, func and shift, 45 endpoints)
+     - none
+     - 0 router violations after 4 steps (86 min); sign-off lvs passes, drc stopped unfinished
+     - 40,230 (design area, 59%)
+     - 23,111,704 kB (GNU time, route, 22.0 GiB), no swap
+     - r47_first_commit_mend_and_pass_h.rst
 
 The RTL freeze and the frozen outline are recorded in r13_rtl_freeze.rst,
 the early IR look on the frozen placement in r16_early_ir_look.rst, and the
@@ -753,4 +797,5 @@ route, its last repair that did not route, its final database at sign-off
 and the ECO's clock trees in r44_pass_f_route_and_signoff.rst; the design
 repairs, their bench checks and pass G in r45_design_repairs_and_pass_g.rst;
 pass G's last repair, the late change on pass G and the two stronger bench
-checks in r46_pass_g_repair_and_eco.rst.
+checks in r46_pass_g_repair_and_eco.rst; the first-commit install mend, its
+bench check and pass H in r47_first_commit_mend_and_pass_h.rst.

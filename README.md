@@ -6,56 +6,60 @@ The block is built flat in ASAP7 at 1.0625 GHz (941 ps) with 21 SRAM macros. The
 
 ![routed layout](runs/zpe_route.png)
 
-The picture is pass G's GDS: its converged detailed route, finished without the last repair (record r45, drawn by scripts/gds_picture.py as `make pictures` does), M2 to M7 only: M2 blue, M3 red, M4 green, M5 yellow, M6 magenta and M7 cyan. The eight leaf-data macros sit in the north band, the summary, pattern and tag macros and the register files in the south band. The global route's demand on M4 and M6 of an earlier pass is drawn in [runs/zpe_route_demand_m4.png](runs/zpe_route_demand_m4.png) and [runs/zpe_route_demand_m6.png](runs/zpe_route_demand_m6.png), and the router's markers after the first iteration of pass C in [runs/zpe_route_markers.png](runs/zpe_route_markers.png).
+The picture is pass H's GDS: its converged detailed route, finished without the last repair (record r47, drawn by scripts/gds_picture.py as `make pictures` does), M2 to M7 only: M2 blue, M3 red, M4 green, M5 yellow, M6 magenta and M7 cyan. The eight leaf-data macros sit in the north band, the summary, pattern and tag macros and the register files in the south band. The global route's demand on M4 and M6 of an earlier pass is drawn in [runs/zpe_route_demand_m4.png](runs/zpe_route_demand_m4.png) and [runs/zpe_route_demand_m6.png](runs/zpe_route_demand_m6.png), and the router's markers after the first iteration of pass C in [runs/zpe_route_markers.png](runs/zpe_route_markers.png).
 
 ## Status
 
-Not signed off, and release 1.0 is not declared. The RTL is that of f86f306: six defects found in the sustained case, the elided-read latency, two assertions and a read right behind the install of its block are mended, each with a bench check that fails before its mend and passes after it (record r45; the checks of the two mended last came in 131da8a). The 12 bench runs pass on it at 68.01 GB/s with a 7-cycle worst elided read, coverage is 100% of lines and 99.59% of branches (sign-off's bench, coverage and mutants at 84dd5a2), and the late change's RTL and bench pass the same runs. Two bench checks were made stronger in 9a6d395 and 84dd5a2: on the RTL before the last mend, the latency run now fails in 32 of 32 rounds and the random test on 79 of seeds 100 to 199 (record r46).
+Not signed off, and release 1.0 is not declared.
 
-Pass G lays out that RTL from synthesis (flow of 667412a, built at 2aa99c3). Its detailed route converged to 0 violations in 74 minutes (22.0 GiB peak). The last-repair stage, which now routes every net again from its guides after its edits, has not run on it; the route was finished as it is (`make fix final FIX_REPAIR=0`) so that sign-off could judge the new layout before this landing. The last-repair stage then ran on pass G (record r46). Its repair read -158.50 ps on sign-off's parasitics and reached -121.92 ps by its own timing (end-point TNS -116.08 to -19.13 ns, hold +3.26 ps, 375 slew buffers), but its full reroute stalled between 421 and 855 violations and was stopped after 33 steps. Its tie repair had made all 234 tie cells again and piled 138 of them against the write-mask pins of the tracker's register files; the stage now keeps ties that each drive one pin (19d182e). Run again so, it was stopped in its second full reroute, with the machine swapping, for this landing. So pass G's final database is still the route without repair. Judged by sign-off in parts on it (record r45):
+The RTL is that of eaa1f87. It carries every mend of the defects found so far, each with a bench check that fails before its mend and passes after it: the empty cycles of the sustained case beside a commit and beside a leaf row with no free macro cycle, elided reads held behind a fill of another block, the row_state_exact assertion, a read right behind the fill install of its block, the no_stray_read assertion (records r45 and r46), and a read right behind the commit that installs its own page's block as the first commit of its region (record r47). Sign-off's bench, coverage and mutants at 57fb8f2: the 12 bench runs pass at 68.01 GB/s with a 7-cycle worst elided read (also at TRACKER_ENTRIES 20, and with the late change's patches applied), coverage 100% of lines and 99.59% of branches, mutants 25 of 30 (control logic 20 of 20).
 
-- pass: drc (3 of 3 items), lvs (7 of 7), placement, grid, macros, ir (2 of 2; 2.52% on VDD and 2.41% on VSS read from its voltage files), parasitics and corners; antenna is N/A
-- open: setup -158.5 ps at SS (3,662 of 75,393 endpoints, -147.6 ns; TT passes), output setup -25.3 ps (7 endpoints), hold -30.7 ps at FF (37 endpoints, worst the input m2s_rwd_opcode[1] into `u_host_in.a_rwd[111]`), and 1,346 slew pins at SS (worst 1,143 ps in the pattern buffer), since no repair ran on this route
-- not judged: routing and clocks, and sdc, constrained and exceptions, were run on it again in this landing's session and stopped unfinished (record r46); structure, rtl, equiv and gatesim were not run on pass G
+Pass H lays out that RTL from synthesis, at eaa1f87 with the flow of 19d182e (record r47). Its detailed route converged to 0 violations in four steps (22.0 GiB peak), and the route was finished without the last repair (`make final FIX_REPAIR=0`). Pass H's final database is therefore the last finished layout; it carries every mend above. Judged by sign-off in parts on it (each group with its own `--out`, record r47):
 
-The late change's ECO stage ran on a copy of pass G's final database (record r46): 99.18% of the frozen cells keep their place (goal 95%), the new compare reads -172.58 ps by the stage's estimate, and its incremental global route ended without overflow after 2 h 20 min, but its detailed route was stopped at 70% of its first full reroute. So the late change still has no routed database, views or sign-off. Pass F (record r44) is the layout of the RTL before the mends, kept as the earlier reference; its figures below are marked as such. No whole `signoff run` has judged the current design; the last whole run, on the first full pass of 96396ab, gave SIGNOFF FAIL (runs/r19_first_full_pass.rst). Every open item is in `signoff/pending` with its best figure.
+- pass: lvs (7 of 7 items), placement, grid, macros (23 of 23), ir (2 of 2; 2.75% on VDD and 2.41% on VSS read from its voltage files), parasitics and corners
+- open: setup -126.07 ps at SS (2,115 of 75,415 endpoints, -61.78 ns; TT passes), output setup -71.1 ps (97 endpoints), hold -33.9 ps at FF (45 endpoints), and 1,268 slew pins at SS, since no repair ran on this route
+- not judged: drc and routing were still running when this landing was made and were stopped (drc had finished 91 of its 143 windows; on pass G it passed in 25 minutes alone); clocks, sdc, constrained, exceptions, structure, rtl, equiv, gatesim, power and the rest were not run on pass H
 
-What is closed: the specification and review table (doc/design_review.rst), the Murphi models, the reference model and the 12-run bench (68.01 GB/s, 7-cycle elided read) on the RTL of f86f306, coverage, the frozen outline, the late change's specification and bench (runs/r30_late_change_and_eco_stage.rst, bench run again on f86f306); run on earlier RTL and not repeated on f86f306: the floorplan and scan checks on the placement, the early sign-off run, the register comparison with the RTL and the crossings check; on pass G's final database (record r45) the detailed route and sign-off's drc, lvs, placement, grid, macros, ir, parasitics and corners groups, and the project's clock report, scan shift through the 12 chains, four-state reset run, SLVT share (1.5%, 1,901 of 128,224 cells) and idle power with extracted parasitics (5.8%, 3.934 of 68.035 mW). The gate-level bench, equivalence with the synthesized netlist and power were last run on the first full pass's final netlist.
+The project's checks on pass H: the clock report, scan shift through the 12 chains and the SLVT share (1.1%, 1,497 of 139,241 cells) and idle power with extracted parasitics (5.5%, 3.794 of 68.648 mW) pass. The hand-off views of pass H's final database were written (`make views`). The layout pictures runs/zpe_place.png and runs/zpe_route.png are drawn from pass H's placement and GDS.
+
+The late change has no layout of this RTL. Its ECO stage last ran on pass G's final database (RTL f86f306, without the mend of eaa1f87) and its detailed route was stopped (record r46), so the late change has no routed database, GDS, views or sign-off. No whole `signoff run` has judged the current design. Every open item is in `signoff/pending` with its best figure.
+
+What is closed: the specification and review table (doc/design_review.rst), the Murphi models (run on f86f306, record r45), the reference model and the 12-run bench, coverage, the frozen outline, the late change's specification and its bench on the patched sources; on pass H's placement the early sign-off run (placement, sdc, constrained, exceptions) and the floorplan and scan check (12 of 12); the four-state reset run on the RTL of eaa1f87. On pass H's final database: the detailed route, sign-off's lvs, placement, grid, macros, ir, parasitics and corners groups, and the project's clock report, scan shift, SLVT share and idle power. The gate-level bench, equivalence with the synthesized netlist and power were last run on the first full pass's final netlist (runs/r19_first_full_pass.rst).
 
 What is open, each with its figures in `signoff/pending`:
 
-- Setup: -158.5 ps at SS on pass G's final database (worst `u_pipeline.p_pattern_set[1]` into `u_pipeline.r_read_pattern[108]`), output setup -25.3 ps; no repair has run on this route. Pass F, before the mends, read -99.10 ps unrepaired.
-- Hold: -30.7 ps at FF in func and shift (37 endpoints).
-- Electrical: 1,346 slew pins at SS (722 at TT, 602 at FF), none over its capacitance limit, on the unrepaired route.
-- The last-repair stage on pass G: its first run did not converge in its detailed route, and the run with the ties kept (19d182e) was stopped in its second full reroute (record r46), so make from a clean checkout has not yet been seen to finish with it.
-- Sign-off's routing and clocks groups on pass G, and sdc, constrained and exceptions (each stopped unfinished, records r45 and r46).
-- Mutants: 25 of 30 against 26 (control 20 of 20), the same five survivors on the RTL of f86f306. They change only the payload of a DRAM command that is not valid, or no output, or need more events than the bench's time budget (runs/r34_mutant_tests.rst, runs/r38_mutant_idle_gates.rst).
-- The late change on pass G: the ECO stage on pass G's unrepaired final database kept 99.18% of the frozen cells in place, and the new compare into `u_pipeline.r_equal_view` reads -172.58 ps by its estimate (-45.88 ps on pass F, record r44), since a fold register is clocked 233 ps after the compare on a new leaf of 79 flops. Its detailed route was stopped at 70% of the first full reroute (record r46), so the ECO has no routed database, GDS, views or sign-off timing.
-- The ordinary run's installs_beside_reads rests on the assertion no_stray_read alone, which gate-level and mutant runs do not carry. The random test's eviction phase (10 to 14 blocks of one leaf set, 84dd5a2) does not toggle elision in the middle of its traffic (record r46). Two commit-installs on consecutive edges in one set take the same way and write back the first block although the set has free ways; the reference model does not expect that eviction, and whether the rule or the model should change is not decided (record r45).
-- Known weaknesses of the checks: the reference model's latency figure leaves out reads while a fill of their leaf set is outstanding (the latency test's hits_beside_fill phase times them with its own monitor); the pipeline model keeps one page per leaf block, so it does not exercise the join of a request that hits only through an install after its D stage, and it has no leaf-data enables (record r45).
+- Setup: -126.07 ps at SS on pass H's final database (worst `u_pipeline.u_pattern.buffer_index_q[6]` into `u_pipeline.r_view[111]`), output setup -71.1 ps; no repair has run on this route.
+- Hold: -33.9 ps at FF in func and shift (45 endpoints), also at TT (-21.2 ps) and SS (-14.1 ps).
+- Electrical: 1,268 slew pins at SS (667 at TT, 508 at FF) on the unrepaired route.
+- Sign-off's drc and routing groups on pass H (stopped unfinished), and its clocks, sdc, constrained and exceptions groups (not run).
+- The last-repair stage (`FIX_REPAIR=1`, the default of `make` from a clean checkout) has not run on pass H. On pass G its detailed route did not converge, and its run with the ties kept (19d182e) was stopped before it ended (record r46).
+- The late change on pass H: not run (see above).
+- Mutants: 25 of 30 against 26 (control 20 of 20), the same five survivors (10, 11, 16, 18, 19). They change only the payload of a DRAM command that is not valid, or no output, or need more events than the bench's time budget (runs/r34_mutant_tests.rst, runs/r38_mutant_idle_gates.rst).
+- Weaknesses of the checks: installs_beside_reads rests on the assertion no_stray_read alone, which gate-level and mutant runs do not carry; the random test's eviction phase does not toggle elision in the middle of its traffic; read_behind_first_commit reaches a read one stage behind the commit only through the entry arbiter's alternation, and its data and edge checks were not tried on a bad input (record r47); the reference model's latency figure leaves out reads while a fill of their leaf set is outstanding, and it assumes no eviction in a set of 8 blocks or fewer, although two commit-installs on consecutive edges in one set take one way (the interface specification's latency definition leaves such a read out); the pipeline model keeps one page per leaf block, so it does not exercise the join of a request that hits only through a fill's install after its D stage, and it has no leaf-data enables (record r45).
 - The record row and a whole `signoff run`, and release 1.0.
 
 ## Targets and results
 
-Figures in the table come from runs at the commits named; pass G ran in this tree at 2aa99c3 with its RTL at f86f306, its last repair at 70ab97c and again with the flow/fix.tcl of 19d182e, and the ECO on it at 7fb95c1 (record r46); each run has its record under runs/. Sign-off's figures on the current design come from pass F's final database (record r44: RTL 1f282fa, tree stage of 6caf871, global route of ff6a7e4, detailed route as at 619e049, kept without repair), judged group by group, and from pass D's repaired databases (records r41 and r43); the whole `signoff run` figures come from the first full pass of 96396ab (record r19).
+Each figure names its run; the records are under [runs/](runs/index.rst). Pass H is the layout of the RTL of eaa1f87, made from synthesis at eaa1f87 with the flow of 19d182e (record r47). Earlier passes laid out earlier RTL and are listed in runs/index.rst.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| clock (clk) | 941 ps at SS, 0.63 V, 100 C | pass G (RTL f86f306, no repair yet): -158.5 ps at sign-off (3,662 endpoints, -147.6 ns; TT passes), output setup -25.3 ps; pass F: -99.10 ps at sign-off on its final database (2,156 endpoints, -52.79 ns; TT +2.02 ps), output setup -108.77 ps; its last repair -89.56 ps by its own timing, not routed; pass D: -173.61 ps at sign-off on the third repair (TT -29.24 ps), output -71.30 ps; -188.01 ps on the second repair; pass C: -242.71 ps; first full pass -738 ps | pass G (runs/r45_design_repairs_and_pass_g.rst; last repair's own timing -121.92 ps, not routed, runs/r46_pass_g_repair_and_eco.rst); pass F (runs/r44_pass_f_route_and_signoff.rst; tree 6caf871, global route ff6a7e4, repair d8f7fbb); pass D (runs/r43_third_repair_signoff_tree_ports_eco_clock_pins.rst, 5865cea and c4ceb1f; runs/r41_last_repair_on_the_route.rst, 99ba5f2); pass C (runs/r37_pass_c_route_converges.rst); r19 at 96396ab |
-| hold | 10 ps uncertainty at FF | pass G: -30.7 ps at FF in func and shift (37 endpoints, no repair); pass F: -41.24 ps at sign-off in func and shift (22 endpoints; no repair on this route), +5.00 ps by its last repair's own timing (not routed); pass D: -22.79 ps on the third repair (6 endpoints), -25.01 ps on the second (3); pass C -52.3 ps; first full pass -137 and -192 ps | r45 (pass G); r44 (pass F, d8f7fbb); r43 (5865cea, c4ceb1f), r41 (99ba5f2); r37; r19 at 96396ab |
-| port-register skew, clock-pin slew | 47.05 ps at each corner; 60 ps at TT | pass G: not judged (clocks group stopped unfinished); the project's clock report passes; pass F: 32.44 ps at SS (24.30 TT, 24.98 FF) and 41.8 ps at TT on its final database, sign-off's clocks group passes; pass D's repairs 81.10 and 80.86 ps at SS; first full pass 60 ps and 223 ps | r45; r44 (tree stage of 6caf871); r43; r41; r19 at 96396ab |
-| routing | M1 to M7 for signals | pass G: detailed route converged to 0 violations in 74 min on 12 threads (21.9 GiB peak, no swap); sign-off's routing group not judged; pass F: detailed route converged to 0 violations in 33 min on 12 threads (22.0 GiB peak, no swap), sign-off's routing group passes; its last repair's incremental route stopped on DRT-1231 three times (not finished); pass D: 0 violations in 3 h 34 min (37.0 GiB), second repair's route clean, third stopped with 37 violations; pass C converged to 3 violations at 46.7 GiB with about 17 GB of swap | r45 (pass G, route stage of 667412a); r44 (pass F, route stage as at 619e049); r43 (c4ceb1f); r41 (99ba5f2); r40 (1f282fa, route stage of b28d3ba); r37 |
-| sustained throughput | 68.0 GB/s | 68.01 GB/s | bench `+test=workload`, `signoff run --only lock,design,bench` on f86f306 and `--only lock,design,bench,coverage,mutants` at 2aa99c3 |
-| elided read latency | 7 cycles | 7 cycles worst, 6 best | every bench run with elided reads, same runs |
-| cells | about 50,000 planned, 150,000 size bar | 100,801 logic cells (17,874 um2) at TRACKER_ENTRIES 8 | synthesis of pass G at f86f306 |
-| outline | 1.6:1 at 46% | die 334.746 x 209.520 um, core 330.426 x 205.200 um at 46%, frozen; 58% after the tree | runs/r13_rtl_freeze.rst; pass B |
-| coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | `signoff run --only ...,coverage` at 2aa99c3 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | `signoff run --only ...,mutants` at 2aa99c3; survivors in runs/r38_mutant_idle_gates.rst |
-| idle power | 15% of the workload's | 5.8% (3.934 of 68.035 mW) on pass G's final database; 5.6% (3.870 of 68.685 mW) on pass F's final database with extracted parasitics; 5.7% on pass D's third and second repairs | `make check-idle-power` on pass G (r45); `make check-idle-power` on pass F (r44), pass D's third repair (r43), second repair (r41) |
-| late change | 95% of frozen cells unmoved | 99.18% on pass G's unrepaired final database (new compare -172.58 ps by the stage's estimate, detailed route stopped, r46); 99.26% on pass F's final database (new compare -45.88 ps by the stage's estimate, r44); 99.28% on pass D's second repair; the new compare misses by 33.70 ps by the stage's estimate with the new flops' clock pins open through global placement (51.05 ps with leaves of their own, 128.61 ps before); stopped before its route; 99.15% on the placed trial (-6.48 ps, new paths +1.23 ps; not routed) | r44 (trees for the new flops: -66.35 and -50.21 ps, 38a2c7b reverted); r43 (ECO stage of f405964, kept in ca03e5e); r42 (0c938e7); r41 (99ba5f2); runs/r33_eco_new_registers.rst (bf0e1b9) |
-| SLVT share | at most 25% of cells | 1.5% (1,901 of 128,224) on pass G's final database; 1.3% (1,822 of 135,320) on pass F's final database; 1.7% (2,348 of 138,397) on pass D's third repair; 0.0% after synthesis | r45 (pass G); r44 (pass F); r43 (5865cea); pass B |
-| IR drop | 3% of 0.70 V | sign-off's ir passes on pass G's final database (2.52% on VDD and 2.41% on VSS read from its voltage files); 2.39% on VDD and 2.40% on VSS at sign-off on pass F's final database; 2.30% and 2.40% on pass D's third repair; early look 1.80% and 2.17%; 4.22% and 4.92% on the first full pass (old grid) | r45 (pass G); `signoff run --only ...,ir` on pass F (r44) and the third repair (r43); r29; r19 |
-| DRC, LVS | clean | pass G's final database: sign-off's drc (3 of 3) and lvs (7 of 7) pass; pass F's final database: sign-off's drc passes (3 of 3 items, the deck on 143 of the die's 714 windows as sign-off draws them; 152,430 markers in 16 rules that stock blocks break too are not judged) and lvs passes (7 of 7; metal and vias traced to the cells' pins, ASAP7 has no LVS deck); pass D's second repair: both pass; third repair: lvs fails on 13 shorts of its unfinished route; first full pass: 3 of 22 drc items, 2,618 shorts | r45 (pass G); r44 (pass F); r43 (c4ceb1f); r41 (99ba5f2); r19 at 96396ab |
+| clock (clk) | 941 ps at SS, 0.63 V, 100 C | pass H, no repair: -126.07 ps at sign-off at SS (2,115 of 75,415 endpoints, -61.78 ns; worst `u_pipeline.u_pattern.buffer_index_q[6]` into `u_pipeline.r_view[111]`), TT passes, output setup -71.1 ps (97 of 1,239 endpoints at s2m_drs_data) | pass H (record r47); the last repair's own timing on pass G reached -121.92 ps but did not route (record r46) |
+| hold | 10 ps uncertainty at FF | pass H, no repair: -33.9 ps at FF (45 endpoints), -21.2 ps at TT (18), -14.1 ps at SS (3), func and shift alike, worst on scan-in pins (`u_pipeline.u_pattern.held_data[64]`/SI) | pass H (record r47) |
+| port-register skew, clock-pin slew | 47.05 ps at each corner; 60 ps at TT | pass H: sign-off's clocks group not run (1 h 50 min on earlier passes); the project's clock report passes | pass H (record r47); sign-off's clocks group last passed on pass F (record r44) |
+| electrical | Liberty's and the SDC's slew and capacitance | pass H, no repair: 1,268 slew pins at SS (667 at TT, 508 at FF), worst 836 ps; no capacitance pin over | pass H (record r47) |
+| routing | M1 to M7 for signals | pass H: detailed route converged to 0 violations in 4 steps (86 min on 12 threads, 22.0 GiB peak, no swap); sign-off's routing group stopped unfinished | pass H (record r47, route stage of 667412a) |
+| sustained throughput | 68.0 GB/s | 68.01 GB/s | bench `+test=workload`, `signoff run --only lock,design,bench,coverage,mutants` at 57fb8f2 |
+| elided read latency | 7 cycles | 7 cycles worst, 6 best | every bench run with elided reads, same run |
+| cells | about 50,000 planned, 150,000 size bar | 100,427 logic cells (17,863 um2) at TRACKER_ENTRIES 8 | synthesis of pass H at eaa1f87 |
+| outline | 1.6:1 at 46% | die 334.746 x 209.520 um, core 330.426 x 205.200 um at 46%, frozen; 59% after the tree | runs/r13_rtl_freeze.rst; pass H |
+| coverage | 90% of lines and branches | 100% of lines, 99.59% of branches | `signoff run --only ...,coverage` at 57fb8f2 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | `signoff run --only ...,mutants` at 57fb8f2; survivors in runs/r38_mutant_idle_gates.rst |
+| idle power | 15% of the workload's | 5.5% (3.794 of 68.648 mW) on pass H's final database with extracted parasitics | `make check-idle-power` on pass H (record r47) |
+| late change | 95% of frozen cells unmoved | not run on pass H; 99.18% on pass G's unrepaired final database, detailed route stopped | record r46 |
+| SLVT share | at most 25% of cells | 1.1% (1,497 of 139,241) on pass H's final netlist | `make check-slvt` on pass H (record r47) |
+| IR drop | 3% of 0.70 V | sign-off's ir passes on pass H's final database (2.75% on VDD and 2.41% on VSS read from its voltage files) | pass H (record r47) |
+| DRC, LVS | clean | pass H's final database: sign-off's drc stopped unfinished (91 of 143 windows), lvs passes (7 of 7 items; metal and vias traced to the cells' pins, ASAP7 has no LVS deck) | pass H (record r47) |
 
 Open items with their figures are in `signoff/pending`; every run and its record is in [runs/](runs/index.rst).
 
