@@ -69,7 +69,7 @@ The test command, which CI runs on every change:
 
     make ci
 
-It runs `signoff run signoff/zpe.toml --only lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placement, and the floorplan and scan check. The repository's CI passed on 7fb95c1 in 3,066 s, with the RTL of f86f306. The tree, global-route, route, last-repair and ECO stages are not part of CI.
+It runs `signoff run signoff/zpe.toml --only lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placement, and the floorplan and scan check. The repository's CI passed on 7fb95c1 in 3,066 s, with the RTL of f86f306. No CI result of a later commit has been read; the same checks run by hand at 57fb8f2 pass (sign-off's bench and coverage, mutants open at 25 of 30 as before, the early run and the floorplan and scan check on pass H's placement). The tree, global-route, route, last-repair and ECO stages are not part of CI.
 
 Other targets: `make synth floorplan pdn scan place cts grt route fix final views` (each stage saves its database under `build/zpe/<stage>/` and is redone only when the content of its inputs changes), `make model` (the Murphi models, outside CI), `make pictures`, `make route-pictures` (the global route's demand maps), `make drc-picture` (the detailed router's markers), `make views` and `make eco-views` (the hand-off views of the frozen and the ECO database), and `make signoff` (the whole flow to GDS, the late change, every sign-off check and the project's own checks; hours). `GRT_REPAIR=1` repairs at the global route as before ff6a7e4. The last-repair and ECO stages route every net again from its guides after their edits, as the route stage does. A last-repair stage that was stopped in its detailed route resumes from its checkpoint by hand with `openroad -no_init -exit -threads 12 flow/fix_resume.tcl`; `FIX_ROUTE_MINUTES` then bounds the router's table, and a database written at that bound says so in `build/zpe/fix/route_unfinished.txt`. The incremental detailed route that these stages used before, and its test, are kept in runs/ (r44_incremental_route.tcl, r44_test_incremental_route.tcl) as they ran at 1d197ee, outside the build and CI.
 
